@@ -66,7 +66,7 @@ $(BUILD_DIR)/2_scan.odb: $(BUILD_DIR)/2_scan.hash
 scan: $(BUILD_DIR)/2_scan.odb
 
 FLOORPLAN_SETTINGS = PLACED_AREA_UM2 TARGET_UTILIZATION CORE_ASPECT DIE_MARGIN_UM HALO_PIN_FACE_UM HALO_OTHER_UM \
-  BUTTERFLY_CHANNEL_UM NORTH_PIN_WINDOW_UM REVB_CUT_FRACTION PLACE_SITE IO_PLACER_H IO_PLACER_V \
+  NORTH_PIN_WINDOW_UM REVB_CUT_FRACTION PLACE_SITE IO_PLACER_H IO_PLACER_V \
   TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT
 
 $(BUILD_DIR)/3_floorplan.hash: $(BUILD_DIR)/2_scan.odb FORCE
@@ -131,29 +131,79 @@ runs/carina_lrt_placed.png: $(BUILD_DIR)/5_place.odb flow/scripts/layout_image.p
 
 image: runs/carina_lrt_placed.png
 
-# clock tree and global route
-.PHONY: cts grt
+# clock tree, global route, detailed route, eco and gds
+# The same rules serve both revisions: $(1) is the build folder and $(2) the environment.
+.PHONY: cts grt route final gds handoff handoff-revb cts-revb grt-revb route-revb final-revb gds-revb
 CTS_SETTINGS = $(LIBRARY_SETTINGS) DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_CLUSTER_SIZE \
-  CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_MACRO_LEAD_NS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+  CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUF_LIST CTS_MACRO_LEAD_NS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+GRT_SETTINGS = $(LIBRARY_SETTINGS) DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUST_METAL2 \
+  GRT_ADJUST_METAL3 GRT_ADJUST_UPPER GRT_SETUP_MARGIN HOLD_SLACK_MARGIN GRT_ANTENNA_ITERATIONS GRT_ANTENNA_MARGIN
+ROUTE_SETTINGS = $(LIBRARY_SETTINGS) DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS \
+  DRT_END_ITERATION DRT_ANTENNA_ROUNDS GRT_ANTENNA_MARGIN
+ECO_SETTINGS = $(ROUTE_SETTINGS) HOLD_SLACK_MARGIN
+GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 
-$(BUILD_DIR)/6_cts.hash: $(BUILD_DIR)/5_place.odb FORCE
-	$(call input_hash,$< flow/scripts/cts.tcl $(COMMON_SCRIPTS),$(CTS_SETTINGS))
+define back_end
+$(1)/6_cts.hash: $(1)/5_place.odb FORCE
+	$$(call input_hash,$$< flow/scripts/cts.tcl $(COMMON_SCRIPTS),$(CTS_SETTINGS))
 
-$(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/6_cts.hash
-	$(call openroad_stage,cts)
+$(1)/6_cts.odb: $(1)/6_cts.hash
+	@mkdir -p $(1)/logs
+	$(2) $(TIMED) $(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(1)/logs/6_cts.log
+
+$(1)/7_grt.hash: $(1)/6_cts.odb FORCE
+	$$(call input_hash,$$< flow/scripts/grt.tcl $(COMMON_SCRIPTS),$(GRT_SETTINGS))
+
+$(1)/7_grt.odb: $(1)/7_grt.hash
+	$(2) $(TIMED) $(OPENROAD) flow/scripts/grt.tcl 2>&1 | tee $(1)/logs/7_grt.log
+
+$(1)/8_route.hash: $(1)/7_grt.odb FORCE
+	$$(call input_hash,$$< flow/scripts/route.tcl $(COMMON_SCRIPTS),$(ROUTE_SETTINGS))
+
+$(1)/8_route.odb: $(1)/8_route.hash
+	$(2) $(TIMED) $(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(1)/logs/8_route.log
+
+$(1)/8_route.spef: $(1)/8_route.odb flow/scripts/extract.tcl
+	$(2) EXTRACT_ODB=$$< EXTRACT_STAGE=8_route $(TIMED) $(OPENROAD) flow/scripts/extract.tcl 2>&1 \
+	  | tee $(1)/logs/8_route_extract.log
+
+$(1)/9_eco.hash: $(1)/8_route.odb $(1)/8_route.spef FORCE
+	$$(call input_hash,$$< flow/scripts/eco.tcl $(COMMON_SCRIPTS),$(ECO_SETTINGS))
+
+$(1)/final.odb: $(1)/9_eco.hash
+	$(2) $(TIMED) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(1)/logs/9_eco.log
+
+$(1)/final.spef: $(1)/final.odb flow/scripts/extract.tcl
+	$(2) EXTRACT_ODB=$$< EXTRACT_STAGE=final $(TIMED) $(OPENROAD) flow/scripts/extract.tcl 2>&1 \
+	  | tee $(1)/logs/final_extract.log
+
+$(1)/final.gds: $(1)/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(1)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --reference-dir $(1)
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(TIMED) klayout -zz -rd design_name=$(DESIGN_NAME) \
+	  -rd in_def=$(1)/final.def -rd in_files="$(GDS_FILES)" -rd seal_file= -rd out_file=$$@ \
+	  -rd tech_file=$(1)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(1)/logs/final_gds.log
+
+$(1)/handoff/$(DESIGN_NAME)_slow.lib: $(1)/final.spef flow/scripts/handoff.tcl
+	$(2) CORNERS=slow HANDOFF_CORNER=slow $(OPENROAD) flow/scripts/handoff.tcl 2>&1 | tee $(1)/logs/handoff_slow.log
+	$(2) CORNERS=fast HANDOFF_CORNER=fast $(OPENROAD) flow/scripts/handoff.tcl 2>&1 | tee $(1)/logs/handoff_fast.log
+endef
+
+$(eval $(call back_end,$(BUILD_DIR),))
+$(eval $(call back_end,build/carina_lrt_revb,BUILD_DIR=build/carina_lrt_revb REVISION=b))
 
 cts: $(BUILD_DIR)/6_cts.odb
-
-GRT_SETTINGS = $(LIBRARY_SETTINGS) DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUST_METAL2 \
-  GRT_ADJUST_METAL3 GRT_ADJUST_UPPER GRT_ANTENNA_ITERATIONS GRT_ANTENNA_MARGIN
-
-$(BUILD_DIR)/7_grt.hash: $(BUILD_DIR)/6_cts.odb FORCE
-	$(call input_hash,$< flow/scripts/grt.tcl $(COMMON_SCRIPTS),$(GRT_SETTINGS))
-
-$(BUILD_DIR)/7_grt.odb: $(BUILD_DIR)/7_grt.hash
-	$(call openroad_stage,grt)
-
 grt: $(BUILD_DIR)/7_grt.odb
+route: $(BUILD_DIR)/8_route.spef
+final: $(BUILD_DIR)/final.spef
+gds: $(BUILD_DIR)/final.gds
+cts-revb: build/carina_lrt_revb/6_cts.odb
+grt-revb: build/carina_lrt_revb/7_grt.odb
+route-revb: build/carina_lrt_revb/8_route.spef
+final-revb: build/carina_lrt_revb/final.spef
+gds-revb: build/carina_lrt_revb/final.gds
+handoff: $(BUILD_DIR)/handoff/$(DESIGN_NAME)_slow.lib
+handoff-revb: build/carina_lrt_revb/handoff/$(DESIGN_NAME)_slow.lib
 
 # revision b
 .PHONY: scan-revb floorplan-revb pdn-revb placed-revb check-floorplan-revb check-pins-revb check-pins-revb-selftest

@@ -95,7 +95,7 @@ proc check_design {} {
     bank1_hi RM_IHPSG13_2P_512x32_c2_bm_bist *u_bank1.u_ram_hi* south north
     tile RM_IHPSG13_1P_512x32_c2_bm_bist *u_tile.u_ram* north south
     fft0 RM_IHPSG13_1P_512x32_c2_bm_bist *u_fft.u_bank0* south north
-    fft1 RM_IHPSG13_1P_512x32_c2_bm_bist *u_fft.u_bank1* channel south
+    fft1 RM_IHPSG13_1P_512x32_c2_bm_bist *u_fft.u_bank1* south north
   }
   set keepouts {}
   foreach {role master pattern edge face} $roles {
@@ -135,7 +135,7 @@ proc check_design {} {
     } elseif {$edge eq "south"} {
       figure "macro $role on south edge" [format %.2f [expr {$y0 - $core_y0}]] "0 um" [expr {abs($y0 - $core_y0) < 1}]
     }
-    if {[string match fft* $role] || $role eq "tile"} {
+    if {$role in {fft1 tile}} {
       figure "macro $role on east edge" [format %.2f [expr {$core_x1 - $x1}]] "0 um" [expr {abs($core_x1 - $x1) < 1}]
     }
 
@@ -143,20 +143,18 @@ proc check_design {} {
     set side $::env(HALO_OTHER_UM)
     set deep $::env(HALO_PIN_FACE_UM)
     lappend keepouts $role [list [expr {$x0 - $side}] [expr {$y0 - $side}] [expr {$x1 + $side}] [expr {$y1 + $side}]]
-    if {$edge ne "channel" && $role ne "fft0"} {
-      if {$face eq "south"} {
-        lappend keepouts "$role pins" [list [expr {$x0 - $side}] [expr {$y0 - $deep}] [expr {$x1 + $side}] $y0]
-      } else {
-        lappend keepouts "$role pins" [list [expr {$x0 - $side}] $y1 [expr {$x1 + $side}] [expr {$y1 + $deep}]]
-      }
+    if {$face eq "south"} {
+      lappend keepouts "$role pins" [list [expr {$x0 - $side}] [expr {$y0 - $deep}] [expr {$x1 + $side}] $y0]
+    } else {
+      lappend keepouts "$role pins" [list [expr {$x0 - $side}] $y1 [expr {$x1 + $side}] [expr {$y1 + $deep}]]
     }
   }
 
-  # butterfly channel
+  # FFT banks side by side, east bank on the east edge
   if {[info exists place(fft0)] && [info exists place(fft1)]} {
-    set channel [expr {[lindex $place(fft1) 1] - [lindex $place(fft0) 3]}]
-    figure "butterfly channel (um)" [format %.2f $channel] "$::env(BUTTERFLY_CHANNEL_UM) +-5" \
-      [expr {abs($channel - $::env(BUTTERFLY_CHANNEL_UM)) <= 5}]
+    set gap [expr {[lindex $place(fft1) 0] - [lindex $place(fft0) 2]}]
+    figure "gap between FFT banks (um)" [format %.2f $gap] [format "%.0f +-1" [expr {2 * $::env(HALO_OTHER_UM)}]] \
+      [expr {abs($gap - 2 * $::env(HALO_OTHER_UM)) <= 1}]
   }
 
   # keep-outs
@@ -174,7 +172,7 @@ proc check_design {} {
   set window $::env(NORTH_PIN_WINDOW_UM)
   # Revision A keeps its east pins clear of FFT bank 1's revision B place, where B already has it.
   set revb_cut [expr {$revision eq "b" ? 0 : $::env(REVB_CUT_FRACTION) * $core_height}]
-  set east_low [expr {max($die_y1 - $window, [lindex $place(fft1) 3] + $::env(HALO_OTHER_UM) + $revb_cut)}]
+  set east_low [expr {max($die_y1 - $window, [lindex $place(fft1) 3] + $::env(HALO_PIN_FACE_UM) + $revb_cut)}]
   set east_high [expr {[lindex $place(tile) 1] - $::env(HALO_PIN_FACE_UM)}]
   set north_high [expr {min([lindex $place(bank0_lo) 0], [lindex $place(bank1_lo) 0])}]
   set sides [list \

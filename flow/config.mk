@@ -35,7 +35,6 @@ export CORE_ASPECT = 2.0
 export DIE_MARGIN_UM = 10
 export HALO_PIN_FACE_UM = 40
 export HALO_OTHER_UM = 10
-export BUTTERFLY_CHANNEL_UM = 80
 export NORTH_PIN_WINDOW_UM = 830
 export REVB_CUT_FRACTION = 0.1
 
@@ -50,25 +49,36 @@ export PDN_TM1_OFFSET = 13.6
 # placement
 export PLACE_DENSITY = 0.60
 export PLACE_REPAIR_TIMING = 1
-export NUM_CORES ?= 8
+export NUM_CORES ?= 7
 
 # clock tree
 # The kit's fanout limit of 8 binds the tree as well, so leaf clusters stay at 8 sinks.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
+# Without a list every tree buffer was buf_16, so the leaves get the smaller sizes to choose from.
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 # The memories are clocked this much ahead of the mean flop, which buys time for the read paths
 # (6.6 ns clock to data at slow) and covers most of their input hold, up to about 1 ns at slow.
 export CTS_MACRO_LEAD_NS = 0.45
-export SETUP_SLACK_MARGIN = 0.0
+# Setup reads about 0.6 ns worse at global route than after the tree, and repair there is slow,
+# so the tree stage repairs to a margin.
+export SETUP_SLACK_MARGIN = 0.15
 export HOLD_SLACK_MARGIN = 0.03
 
 # global route
 export GRT_ADJUST_METAL2 = 0.65
 export GRT_ADJUST_METAL3 = 0.5
 export GRT_ADJUST_UPPER = 0.15
+# Repair at global route sizes gates only, because new buffers there cost another routing round.
+export GRT_SETUP_MARGIN = 0.05
 export GRT_ANTENNA_ITERATIONS = 5
 export GRT_ANTENNA_MARGIN = 10
+
+# detailed route
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export DRT_END_ITERATION = 64
+export DRT_ANTENNA_ROUNDS = 3
 
 # revision b
 # Expected utilization of the cut outline, with the same cell area as revision A.

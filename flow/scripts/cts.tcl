@@ -54,7 +54,8 @@ foreach inst [$block getInsts] {
 repair_clock_inverters
 # The tree is built without non-default rules, because repair_timing after the tree can stop with
 # ODB-0445 on their wires.
-clock_tree_synthesis -sink_clustering_enable \
+clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) \
+  -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \

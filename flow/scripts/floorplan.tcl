@@ -26,14 +26,12 @@ foreach {name x y orientation} [macro_places] {
 }
 
 # keep-outs
-# Rows end a side halo away from every macro. The deeper pin-face halo is a hard blockage in
-# front of the pins, except in the butterfly channel, which takes the butterfly datapath at
-# half density so that both banks' pins stay reachable.
+# Rows end a side halo away from every macro, and the deeper pin-face halo is a hard blockage
+# in front of the pins.
 cut_rows -halo_width_x $::env(HALO_OTHER_UM) -halo_width_y $::env(HALO_OTHER_UM)
 foreach {name region} [pin_face_keepouts] {
   create_blockage -region $region
 }
-create_blockage -region [butterfly_channel] -max_density 50
 
 # ties
 foreach setting {TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT} {

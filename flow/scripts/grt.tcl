@@ -116,6 +116,28 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_p
 report_clock_skew -setup -digits 3
 report_slack
 
+# repair on global-route parasitics
+# As at the tree, electrical and hold repair see the scan paths and setup repair the functional mode.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_buffering
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+report_checks -corner slow -path_delay max -group_path_count 30 -sort_by_slack \
+  -fields {slew cap fanout} -digits 3 > [report_path 7_grt_repaired_setup.rpt]
+report_slack
+
 # antennas
 # Congestion is allowed here too, because the router otherwise keeps reworking the overflow on every
 # rerouted net and the first round did not end within 25 minutes.

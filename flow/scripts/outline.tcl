@@ -85,29 +85,30 @@ set west_channel [snap [expr {($core_width - 2 * $width_2p - 2 * $halo_side - $w
 set row_left [expr {$core_left + $west_channel}]
 set row_right_start [snap_up [expr {$row_left + $width_2p + 2 * $halo_side}] $site_width]
 set column_left [expr {$core_right - $width_1p}]
+set fft0_left [snap [expr {$column_left - 2 * $halo_side - $width_1p}] $site_width]
 set north_row_bottom [expr {$core_top - $height_2p}]
 set south_row_top [expr {$core_bottom + $height_2p}]
 set tile_bottom [expr {$core_top - $height_1p}]
-set fft0_top [expr {$core_bottom + $height_1p}]
-set fft1_bottom [expr {$fft0_top + $::env(BUTTERFLY_CHANNEL_UM)}]
-set fft1_top [expr {$fft1_bottom + $height_1p}]
+set fft_top [expr {$core_bottom + $height_1p}]
 
 # Rows along the north edge face their pins south (R0), rows along the south edge face them north (MX).
+# The FFT banks sit side by side at the east end of the south row, because stacked across a
+# butterfly channel their pins could only be reached from the west and global routing overflowed there.
 proc macro_places {} {
-  global macro row_left row_right_start column_left core_bottom north_row_bottom tile_bottom fft1_bottom
+  global macro row_left row_right_start column_left fft0_left core_bottom north_row_bottom tile_bottom
   return [list \
     $macro(bank0_lo) $row_left $north_row_bottom R0 \
     $macro(bank0_hi) $row_right_start $north_row_bottom R0 \
     $macro(bank1_lo) $row_left $core_bottom MX \
     $macro(bank1_hi) $row_right_start $core_bottom MX \
     $macro(tile) $column_left $tile_bottom R0 \
-    $macro(fft0) $column_left $core_bottom MX \
-    $macro(fft1) $column_left $fft1_bottom R0]
+    $macro(fft0) $fft0_left $core_bottom MX \
+    $macro(fft1) $column_left $core_bottom MX]
 }
 
 proc pin_face_keepouts {} {
-  global macro row_left row_right_start width_2p column_left core_right north_row_bottom south_row_top
-  global tile_bottom halo_pin halo_side
+  global macro row_left row_right_start width_2p width_1p column_left fft0_left core_right north_row_bottom
+  global south_row_top tile_bottom fft_top halo_pin halo_side
   set keepouts {}
   foreach role {bank0_lo bank0_hi} x [list $row_left $row_right_start] {
     lappend keepouts $macro($role) [list [expr {$x - $halo_side}] [expr {$north_row_bottom - $halo_pin}] \
@@ -119,21 +120,20 @@ proc pin_face_keepouts {} {
   }
   lappend keepouts $macro(tile) [list [expr {$column_left - $halo_side}] [expr {$tile_bottom - $halo_pin}] \
     $core_right $tile_bottom]
+  lappend keepouts $macro(fft0) [list [expr {$fft0_left - $halo_side}] $fft_top \
+    [expr {$fft0_left + $width_1p + $halo_side}] [expr {$fft_top + $halo_pin}]]
+  lappend keepouts $macro(fft1) [list [expr {$column_left - $halo_side}] $fft_top \
+    $core_right [expr {$fft_top + $halo_pin}]]
   return $keepouts
-}
-
-proc butterfly_channel {} {
-  global column_left core_right fft0_top fft1_bottom halo_side
-  return [list [expr {$column_left - $halo_side}] $fft0_top $core_right $fft1_bottom]
 }
 
 # pin windows
 # West and east pins stay within the northern window of both revisions. East pins also stay
-# between the tile buffer's keep-out and the side halo of FFT bank 1 at its revision B place.
+# between the tile buffer's keep-out and the FFT banks' keep-out at their revision B place.
 set pin_window_bottom [expr {$die_height - $::env(NORTH_PIN_WINDOW_UM)}]
 set revb_cut [expr {$::env(REVB_CUT_FRACTION) * $core_height}]
 set west_pins [list [expr {max($pin_window_bottom, $south_row_top + $halo_pin)}] [expr {$north_row_bottom - $halo_pin}]]
-set east_pins [list [expr {max($pin_window_bottom, $fft1_top + $halo_side + $revb_cut)}] [expr {$tile_bottom - $halo_pin}]]
+set east_pins [list [expr {max($pin_window_bottom, $fft_top + $halo_pin + $revb_cut)}] [expr {$tile_bottom - $halo_pin}]]
 set north_pins [list $core_left [expr {$row_left - $halo_side}]]
 set south_pins [list $core_left [expr {$row_left - $halo_side}]]
 

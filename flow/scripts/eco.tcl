@@ -1,0 +1,94 @@
+source flow/scripts/load.tcl
+
+open_stage [stage_path 8_route.odb]
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+read_sdc flow/constraints/carina_lrt.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner [stage_path 8_route.spef]
+}
+
+proc report_slack {} {
+  report_worst_slack -max -digits 3
+  report_tns -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -min -digits 3
+}
+
+proc cell_places {block} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+      continue
+    }
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+# routed timing
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+puts "before the eco"
+report_slack
+set before [cell_places $block]
+
+# repair
+remove_fillers
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 0.0
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+
+# rip up what changed
+# Nets of new, resized and moved cells lose their wires, so that the router connects them afresh.
+set after [cell_places $block]
+set changed_cells 0
+set touched [dict create]
+dict for {name place} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $place} {
+    continue
+  }
+  incr changed_cells
+  foreach pin [[$block findInst $name] getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set removed_cells 0
+dict for {name place} $before {
+  if {![dict exists $after $name]} {
+    incr removed_cells
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $changed_cells cells added, resized or moved, $removed_cells removed, [dict size $touched] nets rerouted"
+global_route -end_incremental -allow_congestion
+
+# detailed route of the changed nets
+detailed_route -output_drc [report_path 9_eco_drc.rpt] \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+check_antennas -report_file [report_path 9_eco_antennas.rpt]
+puts "router violations [detailed_route_num_drvs]"
+report_design_area
+
+# outputs
+write_db [stage_path final.odb]
+write_def [stage_path final.def]
+write_verilog [stage_path final.v]

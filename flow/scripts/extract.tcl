@@ -1,0 +1,24 @@
+source flow/scripts/load.tcl
+
+# The database is read and never written here, because extraction drops the router's patches.
+open_stage $::env(EXTRACT_ODB)
+set ::clock_tree_built 1
+read_sdc flow/constraints/carina_lrt.sdc
+set_propagated_clock [all_clocks]
+set stage $::env(EXTRACT_STAGE)
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+write_spef [stage_path $stage.spef]
+
+# routed timing in functional mode
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+report_checks -corner slow -path_delay max -group_path_count 30 -sort_by_slack \
+  -fields {slew cap fanout} -digits 3 > [report_path ${stage}_setup.rpt]
+report_checks -corner fast -path_delay min -group_path_count 30 -sort_by_slack \
+  -fields {slew cap fanout} -digits 3 > [report_path ${stage}_hold.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_path ${stage}_electrical.rpt]
+report_clock_skew -setup -digits 3 > [report_path ${stage}_skew.rpt]
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
