@@ -6,6 +6,7 @@ include $(DESIGN_CONFIG)
 
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
 include $(PLATFORM_DIR)/config.mk
+include flow/reset_domains.mk
 
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
@@ -286,3 +287,44 @@ reset-sim: $(BUILD_DIR)/1_synth.v
 
 reset-sim-selftest: $(BUILD_DIR)/1_synth.v
 	$(RESET_SIM) --netlist $< --work $(SIM_DIR)/reset_selftest --selftest
+
+# fit time from the testbench's figures
+.PHONY: fit-time fit-time-selftest
+SCAN_LANES = $(shell sed -n 's/.*parameter int SCAN_LANES = \([0-9]*\).*/\1/p' rtl/carina_lrt.sv)
+
+fit-time:
+	$(PYTHON_EXE) flow/fit_time.py --report build/signoff/test/report.json --lanes $(SCAN_LANES)
+
+fit-time-selftest:
+	! $(PYTHON_EXE) flow/fit_time.py --report tests/cases/fit_time_late.json --lanes 1
+	@echo "fit time selftest PASS: the late fit was caught"
+
+# checks of the finished layouts
+.PHONY: check-final check-final-revb scan-sim-final scan-sim-final-revb own-checks signoff
+check-final: $(BUILD_DIR)/final.odb
+	CHECK_ODB=$< CHECK_STAGE=final $(OPENROAD) flow/check_floorplan.tcl
+
+check-final-revb: $(REVB_DIR)/final.odb
+	CHECK_ODB=$< CHECK_STAGE=final REVISION=b TARGET_UTILIZATION=$(REVB_TARGET_UTILIZATION) $(OPENROAD) flow/check_floorplan.tcl
+	CHECK_ODB=$< REVA_PLACE_ODB=$(BUILD_DIR)/final.odb $(OPENROAD) flow/check_pins_revb.tcl
+
+scan-sim-final: $(BUILD_DIR)/final.odb
+	$(SCAN_SIM) --odb $< --work $(SIM_DIR)/scan_final
+
+scan-sim-final-revb: $(REVB_DIR)/final.odb
+	$(SCAN_SIM) --odb $< --work $(REVB_DIR)/sim/scan_final
+
+OWN_CHECKS = check-final check-final-revb scan-sim-final scan-sim-final-revb scan-sim-selftest reset-sim \
+  reset-sim-selftest reset-domains reset-domains-selftest check-floorplan-selftest check-pins-revb-selftest \
+  fit-time fit-time-selftest
+
+# Every level is built to GDS and signed off, and every check runs even when an earlier one fails,
+# so that one run lists all misses.
+signoff: gds gds-revb handoff handoff-revb
+	@status=0; \
+	signoff run signoff/carina_lrt.toml -j $(SIGNOFF_JOBS) --out build/signoff/carina_lrt || status=1; \
+	signoff run signoff/carina_lrt_revb.toml -j $(SIGNOFF_JOBS) --out build/signoff/carina_lrt_revb || status=1; \
+	signoff run signoff/carina_lrt.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/test || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "MISS $$check"; status=1; }; done; \
+	exit $$status

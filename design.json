@@ -31,7 +31,7 @@
   "bench": {
     "top": "carina_lrt_tb",
     "files": ["tb/carina_lrt_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": [
@@ -44,7 +44,9 @@
       "+test=host_commit",
       "+test=saturate",
       "+test=resets",
-      "+test=registers"
+      "+test=registers",
+      "+test=late_commit",
+      "+test=reset_crossing"
     ]
   },
   "spec": "doc/plan.rst",

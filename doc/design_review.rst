@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by independent readers who were given only the statement of work and the plan, and who worked concrete cases through it step by step and recomputed its budgets. Each finding was shown with its failing case, and the plan was fixed before the specification was written. Rows N1 to N8 were found in the same way while the specification was written, by working its cycle-level rules and figures through concrete cases. Row V1 was found later by the testbench.
+Rows R1 to R5, L1 to L5 and B1 to B4 came from concrete cases worked step by step through the statement of work and the plan before design work, with the plan's budgets recomputed. Each was shown with its failing case, and the plan was fixed before the specification was written. Rows N1 to N8 were found in the same way while the specification was written, by working its cycle-level rules and figures through concrete cases. Row V1 was found later by the testbench. Rows N9 to N12 came from further cases worked through the plan, and each was run as a directed test or check on the design before it was changed.
 
 .. list-table::
    :header-rows: 1
@@ -122,6 +122,26 @@ The plan was reviewed before design work by independent readers who were given o
      - low
      - A write of 1 to FFT_ARM is ignored while FFT_BUSY is 1.
      - ``+test=registers``
+   * - N9
+     - A fully occupied, unrotated lattice of pitch 9 with 2x2-pixel spots has its fundamental at 3.56 bins, between two bins, and its second harmonic at 7.11, close to bin 7. The DFT magnitudes are 38.6 at (4, 0) and 48.3 at (7, 0) and (0, 7), so the search returned the harmonic and acquisition found a pitch of 4.57 pixels. With the right M the peaks lay 3.5 bins from their predictions and a slip was flagged. Pitch 8 hides this because its fundamental falls on bin 4.
+     - high
+     - PEAK_RADIUS limits both peaks to ``ku*ku + kv*kv <= R*R``, with R set between the fundamental and the second harmonic. R = 5 returns (4, 0) and (0, 4) without a slip. The reset value 0 keeps the whole half plane.
+     - ``+test=peaks`` (pitch 9 with R = 0 and R = 5)
+   * - N10
+     - The host wrote the six SHADOW words and COMMIT, and began the next set while the commit waited for its frame start, which can be a frame away. With three words of the new set written when the frame start came, the frame was tagged and accumulated with a mix of two sets that the host never committed.
+     - high
+     - While COMMIT_PENDING is 1, a SHADOW write is answered with ERROR and leaves the word unchanged. The host waits for COMMIT_PENDING = 0 before it writes the next set.
+     - ``+test=host_commit`` (refused writes, and one write at each of 48 core cycle offsets around a frame start)
+   * - N11
+     - Two scan lanes and 600 cycles of blanking. The host committed H during frame 1, frame 2 started with H while the solver of frame 1 still ran, and nothing was staged to discard. The solver then staged frame 1's transform plus its step, and the frame start of frame 3 replaced H with it. The discard of N2 covered only a result already staged.
+     - medium
+     - A committed frame start marks a fit still in its scan or solver, and a result that ends in the frame start's own cycle or was staged at its loading edge, as belonging to an earlier frame. Such a result is never staged and is counted in DISCARD_COUNT.
+     - ``+test=late_commit`` (SCAN_LANES 2 and 1)
+   * - N12
+     - hresetn fell just before a core_clk edge while the bridge's core half presented a host write. Both halves were cleared through reset synchronizers that assert asynchronously, so the strobe, address and data reached the running register file at different times around that edge. The register file could store a mixed word or write another register, and the strobe could cut a runt pulse from the write clock gate. core_rst_n did the same to the running AHB slave through core-ready and the read data. Zero-delay simulation and setup and hold checks do not show it.
+     - high
+     - Each bridge half is cleared asynchronously only by its own domain's reset. core_rst_n reaches hclk through a two-stage synchronizer as core-ready, which ends a transfer with ERROR and drops the request on hclk edges. The holding registers have no reset, and after a core reset the core half serves no request until it has seen the request line low. The minimum reset length stays 60 ns.
+     - ``make reset-domains`` (flow/reset_domains.py), ``+test=reset_crossing``
    * - V1
      - hresetn was released through a reset synchronizer. AMBA releases HRESETn on an HCLK edge, so a read in the first hclk cycle after hresetn rose returned OKAY with 0, and a write was lost.
      - high

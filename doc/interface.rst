@@ -222,10 +222,12 @@ ERROR uses the two-cycle response (ahb_readyout 0 with ahb_resp 1, then ahb_read
    * - ahb_addr[1:0] other than 0
      - 1
    * - core reset asserted while the transfer is in progress
-     - ends at the next cycle
+     - ERROR from the third or fourth hclk edge after core_rst_n falls
    * - unmapped offset
      - 5 to 7
    * - MEM_CMD written while CTRL.MEMTEST is 0
+     - 5 to 7
+   * - SHADOW_A to SHADOW_TV written while STATUS.COMMIT_PENDING is 1
      - 5 to 7
 
 A write that is cut short by a core reset may or may not reach the register file, and the reset clears the register in either case.
@@ -408,6 +410,11 @@ Registers are 32 bits wide at word offsets. Reserved bits read 0 and ignore writ
      - RO
      - SCAN_LANES | 0x2000
      - [1:0] SCAN_LANES, [15:8] grid size 0x20
+   * - 0x0C4
+     - PEAK_RADIUS
+     - RW
+     - 0
+     - [4:0] outer radius of the peak search in bins, 0 for none
 
 CTRL
 ~~~~
@@ -517,11 +524,11 @@ Multi-word values are read one word per transfer. A frame start or a solver end 
 Transform staging
 ~~~~~~~~~~~~~~~~~
 
-The host writes SHADOW_A to SHADOW_TV and then writes COMMIT, which sets COMMIT_PENDING. A solver run that ends ok with APPLY = 1 stages its result and sets STAGED. Each frame start loads, in order of priority, the shadow transform if a commit is pending, else the staged result, else the active transform again. The load takes place at the edge that samples the frame-start group, and the loaded transform is shown in ACTIVE from then on.
+The host writes SHADOW_A to SHADOW_TV and then writes COMMIT, which sets COMMIT_PENDING. While COMMIT_PENDING is 1 the shadow words hold the committed set. A write to any of them is answered with ERROR and leaves the word unchanged, so the host waits for COMMIT_PENDING = 0 before it writes the next set. A solver run that ends ok with APPLY = 1 stages its result and sets STAGED. Each frame start loads, in order of priority, the shadow transform if a commit is pending, else the staged result, else the active transform again. The load takes place at the edge that samples the frame-start group, and the loaded transform is shown in ACTIVE from then on.
 
 A COMMIT write sets COMMIT_PENDING at the edge after its access in the core, and a solver result is staged at the edge after the solver's done pulse. A frame start consumes only the commit and the staged result that were present before its loading edge, and clears COMMIT_PENDING and STAGED for them. A commit or a result that arrives at the loading edge or later stays pending for the next frame start. This covers a done pulse in the cycle just before the loading edge and one in the cycle just after it, which is the cycle of the frame start itself.
 
-When a frame start applies a commit, any solver result that belongs to a frame before it is discarded and counted in DISCARD_COUNT. That covers the result staged at that moment and a fit still in its scan or solver, which is discarded when it ends. Such a result was measured against the old transform and would undo the host's.
+When a frame start applies a commit, every solver result that belongs to a frame before it is discarded. That covers the result staged at that moment, a result staged at the loading edge or whose done pulse falls in the cycle of the frame start, and a fit still in its scan or solver, which is discarded when it ends. Such a result was measured against the old transform and would undo the host's. A discarded result is never staged. It adds 1 to DISCARD_COUNT and sets IRQ_STATUS.DISCARD if it ended ok with APPLY = 1, and its solver run updates FIT_CYCLES, STEP, STATUS and FIT_DONE like any other.
 
 Memory test access
 ~~~~~~~~~~~~~~~~~~
@@ -578,11 +585,11 @@ Collisions and ordering
    * - late solver result of a frame before a committed frame
      - discarded when it ends and counted
    * - solver done pulse in the cycle just before or just after a loading edge
-     - staged after that frame start, applied at the next one
+     - staged after that frame start and applied at the next one, or discarded and counted if that frame start applies a commit
    * - COMMIT write near a frame start
      - applied at that frame start if COMMIT_PENDING was set before the loading edge, else at the next one
    * - SHADOW writes while COMMIT_PENDING is 1
-     - taken with the pending commit if they land before its frame start, else kept for the next commit. The order of the six SHADOW writes and COMMIT is free. Wait for COMMIT_PENDING = 0 before writing the next set
+     - answered with ERROR, the words keep the committed set that the frame start loads
    * - COMMIT while COMMIT_PENDING is 1
      - no further effect, one commit stays pending
    * - frame start during a clearing pass
@@ -599,7 +606,7 @@ Collisions and ordering
      - ignored
    * - TILE write while FFT_BUSY is 1
      - the tile being captured is undefined
-   * - SLIP_TOL write while FFT_BUSY is 1
+   * - SLIP_TOL or PEAK_RADIUS write while FFT_BUSY is 1
      - the running peak search may use either value
    * - WINDOW write during a frame
      - applies from a group boundary within three core cycles of the write, groups around it may use either value

@@ -208,7 +208,7 @@ This is ``M' = (I - G) M`` and ``t' = (I - G) t - g e``. All multiplier operands
 Staging
 ~~~~~~~
 
-When the solver finishes with ok and CTRL.APPLY is 1, the result is staged. The host writes a shadow transform and requests it with a COMMIT write. The front end loads, at each frame start, the shadow if a commit is pending, else the staged result if there is one, else the active transform again. The frame start consumes the commit and the staged result that it loaded from. The exact rules for requests near a frame start are in the interface reference.
+When the solver finishes with ok and CTRL.APPLY is 1, the result is staged. The host writes a shadow transform and requests it with a COMMIT write. The shadow words refuse writes while the commit is pending, so a frame start loads only a set that the host committed whole. The front end loads, at each frame start, the shadow if a commit is pending, else the staged result if there is one, else the active transform again. The frame start consumes the commit and the staged result that it loaded from. A frame start that applies a commit also discards every solver result of an earlier frame, whether staged or still in the scan or solver. The exact rules for requests near a frame start are in the interface reference.
 
 Tile FFT and peaks
 ~~~~~~~~~~~~~~~~~~
@@ -228,7 +228,9 @@ Five row stages (over c within each row, address r*32 + c) are followed by five 
 
 Bin X[kv][ku] ends at address kv*32 + ku, with ku the column frequency and kv the row frequency, and an index of 16 or more stands for index - 32. The banks are single port and a read takes about 6.4 ns at the slow corner, so a butterfly cannot write in the cycle after its read. Its read-to-write latency is five cycles (operand register, product register, partial-sum register, write-data register, write). The write data comes straight from a register because the bank's data input leaves little of the cycle for logic. The latency is odd, so each write falls between two reads and a butterfly takes two cycles. A tile takes 10 stages of 512 butterflies at 2 cycles (10,240 cycles) plus the 512-cycle load and the drains between passes, 10,797 cycles (FFT_CYCLES).
 
-peak_search forms ``m = min(|re| + |im|, 65535)`` for each bin. The kept half plane K is kv = 1 to 15, or kv = 0 with ku = 1 to 15, less the DC neighbourhood ``|ku| <= 1 and |kv| <= 1``. Peak 0 is the largest m in K, and peak 1 the largest m in K outside the 3x3 neighbourhoods (no wrap) of peak 0 and of its mirror (-ku0, -kv0). Ties go to the first bin in address order. For each peak the magnitudes at (ku-1, kv), (ku+1, kv), (ku, kv-1) and (ku, kv+1), indices modulo 32, are reported.
+peak_search forms ``m = min(|re| + |im|, 65535)`` for each bin. The kept half plane K is kv = 1 to 15, or kv = 0 with ku = 1 to 15, less the DC neighbourhood ``|ku| <= 1 and |kv| <= 1``. When R = PEAK_RADIUS.RADIUS is not 0, K also leaves out the bins with ``ku*ku + kv*kv > R*R``. Peak 0 is the largest m in K, and peak 1 the largest m in K outside the 3x3 neighbourhoods (no wrap) of peak 0 and of its mirror (-ku0, -kv0). Ties go to the first bin in address order. For each peak the magnitudes at (ku-1, kv), (ku+1, kv), (ku, kv-1) and (ku, kv+1), indices modulo 32, are reported.
+
+A fundamental that falls between two bins spreads over both, and the second harmonic can then be the strongest peak. A fully occupied square lattice of pitch 9 with 2x2-pixel spots has its fundamental at 3.56 bins and unscaled DFT magnitudes of 38.6 at bin 4 and 48.3 at bin 7, so a search over all of K returns (7, 0) and (0, 7), a pitch of 4.57 pixels. For pitch p the fundamental lies 32/p bins from DC and the second harmonic 64/p. The host sets R with ``32/p + 1 <= R < 64/p - 1``, which keeps the bins nearest the fundamental in K and leaves those of the second harmonic out. An integer R exists for pitches up to 12 pixels (5 or 6 at pitch 9).
 
 A real tile has a peak and its mirror of equal height, and K can hold either. The peaks are therefore paired with the rows of M by distance up to sign. In 1/16 bin the predictions are ``Pu = (a >>> 11, b >>> 11)`` for row 0 and ``Pv = (c >>> 11, d >>> 11)`` for row 1, and peak Q is (16*ku, 16*kv). ``dist(P, Q) = min(|P - Q|_1, |P + Q|_1)``. Pairing A (peak 0 with row 0, peak 1 with row 1) is kept unless pairing B (crossed) has a smaller total distance. The slip flag is set when either paired distance exceeds SLIP_TOL. The transform used is the active transform of the captured frame, latched when the capture completes.
 
@@ -426,7 +428,7 @@ Clocking and resets
      - 40 ns (25 MHz)
      - north
 
-The clocks are asynchronous. Only cdc_bridge (request and acknowledge), the interrupt synchronizer and the reset synchronizers cross between them. The bridge's address and data are held stable under the handshake and are constrained with a maximum delay of one core_clk period, without clock skew, instead of a false path.
+The clocks are asynchronous. Only cdc_bridge (request and acknowledge), the interrupt synchronizer and the core-ready synchronizer cross between them. The bridge's holding registers (address, write data and direction, read data and error) have no reset and are held stable under the handshake. They are constrained with a maximum delay of one core_clk period, without clock skew, instead of a false path.
 
 Clock gates (clock_gate around sg13g2_slgcp_1, with scan_en as test enable) stop tile_fft, peak_search, each fit_scan and fit_solver when idle, and the host-written control registers of the register file between writes. A gated unit raises clock_request whenever it needs the next edge, including the edge that clears its own pulse outputs. The gate opens on start or clock_request, and for tile_fft also during memory test access. Registers that hardware updates (status, counters, interrupt status, the staged and active transforms, peak results and memory read data) are on the free clock or behind a gate that opens on every update.
 
@@ -435,7 +437,7 @@ Full scan has nine chains, eight on core_clk and one on hclk, balanced in length
 Resets
 ~~~~~~
 
-core_rst_n and hresetn are active low and asserted asynchronously. AMBA requires HRESETn to be released on an HCLK edge, so the AHB slave takes hresetn directly, without a synchronizer, and accepts the first transfer after hresetn rises. The other internal resets are released through a two-stage reset_sync in their own domain. In test_mode each reset_sync passes its input straight through.
+core_rst_n and hresetn are active low and asserted asynchronously. Each clears asynchronously only the flip-flops of its own domain, and the other domain sees it through a two-stage synchronizer on its own clock. AMBA requires HRESETn to be released on an HCLK edge, so the AHB slave takes hresetn directly, without a synchronizer, and accepts the first transfer after hresetn rises. The other internal resets are released through a two-stage reset_sync in their own domain. In test_mode each reset_sync and the core-ready synchronizer pass their input straight through.
 
 .. list-table::
    :header-rows: 1
@@ -448,23 +450,23 @@ core_rst_n and hresetn are active low and asserted asynchronously. AMBA requires
      - every core unit, including the register file
    * - AHB slave
      - hresetn, direct
-     - ahb_slave and the interrupt synchronizer
+     - ahb_slave, the interrupt synchronizer and the core-ready synchronizer
    * - bridge, core half
-     - core_rst_n and hresetn through reset_sync on core_clk
-     - core half of cdc_bridge
+     - core_rst_n through reset_sync on core_clk
+     - core_clk half of cdc_bridge
    * - bridge, hclk half
-     - core_rst_n and hresetn through reset_sync on hclk
-     - hclk half of cdc_bridge, whose reset is also the AHB slave's core-ready
+     - hresetn through reset_sync on hclk
+     - hclk half of cdc_bridge
 
-While the core or the bridge is in reset, the AHB slave answers every transfer with the two-cycle ERROR response, including a transfer already in progress.
+Core-ready is 1 when the bridge's hclk half is out of reset and core_rst_n, sampled by the core-ready synchronizer on hclk, is high. It changes only on hclk edges, except when hresetn is asserted. While core-ready is 0, the AHB slave answers every transfer with the two-cycle ERROR response, including a transfer already in progress, and the bridge's hclk half drops its request.
 
-A core reset alone clears the front end, the tag pipe, the fit, the tile engine and all registers to their reset values. Tags stop at once (tag_valid low) and groups on the pixel input are ignored. The bridge is reset in both halves. When the reset ends, a clearing pass runs and the front end arms at the first frame start after it.
+The bridge's holding registers have no reset. Each is written only while the other half does not read it, so a reset never changes a word that the other domain is sampling. After its reset the core half serves a request only once it has seen the request line low, so a request raised before the hclk half saw a core reset is never performed.
 
-An AHB reset (hresetn) alone clears the AHB slave, the interrupt synchronizer and both halves of the bridge. The core keeps tagging, accumulating and fitting, and its registers keep their values. While hresetn is low the slave drives HREADYOUT high and OKAY and passes nothing to the core. An access that was crossing the bridge may or may not have reached the register file. After hresetn rises, transfers are answered with ERROR until the bridge's hclk half leaves reset.
+A core reset alone clears the front end, the tag pipe, the fit, the tile engine, all registers and the bridge's core half. Tags stop at once (tag_valid low) and groups on the pixel input are ignored. Core-ready falls on the second or third hclk edge after core_rst_n falls, which ends a transfer in progress with ERROR. When the reset ends, a clearing pass runs and the front end arms at the first frame start after it.
 
-A reset of either domain resets both halves of the bridge, so no half-finished handshake survives. Each input of the block is therefore ignored while the logic behind it is in reset.
+An AHB reset (hresetn) alone clears the AHB slave, the interrupt synchronizer, the core-ready synchronizer and the bridge's hclk half. The core keeps tagging, accumulating and fitting, and its registers keep their values. While hresetn is low the slave drives HREADYOUT high and OKAY and passes nothing to the core. The core half sees the request fall through its synchronizer and completes the handshake on core_clk. An access that was crossing the bridge therefore reaches the register file whole and at most once, or not at all. After hresetn rises, transfers are answered with ERROR until the bridge's hclk half leaves reset. Each input of the block is ignored while the logic behind it is in reset.
 
-Each reset input must stay low for at least 3 hclk periods (60 ns). Assertion is asynchronous, so every flip-flop with a reset clears within the reset tree's delay, whatever the clocks do, and the pipelines' valid bits clear with it. Pure data registers without reset are written before their valid bit is set again. The bridge's request and acknowledge synchronizers are cleared directly by the bridge reset, and core-ready falls with it. What remains is state that reaches the other domain only through a synchronizer of that domain's clock, which is the interrupt level carried into hclk. A two-stage synchronizer shows a change on the second edge of its clock, or on the third if the first edge falls in the set-up window. Three periods of the slower clock, 3 x 20 ns, therefore cover every synchronizer of either domain (core_clk needs 3 x 8.333 = 25 ns), so every view of a reset in the other domain has settled before the reset ends. On release, each reset_sync holds its output low for two or three more edges of its own clock. The bridge's core half leaves reset within 25 ns, before the hclk half (40 to 60 ns) can raise a request.
+Each reset input must stay low for at least 3 hclk periods (60 ns). Assertion is asynchronous within the reset's own domain, so every flip-flop with a reset there clears within the reset tree's delay, and the pipelines' valid bits clear with it. Pure data registers without reset are written before their valid bit is set again. A two-stage synchronizer shows a change on the second edge of its clock, or on the third if the first edge falls in the set-up window. Core-ready therefore falls within 3 x 20 = 60 ns of core_rst_n falling, before a reset of minimum length ends, and the hclk half drops its request one edge later, within 80 ns. The last request it can raise before that rises within 60 ns. On release the core half leaves reset at least 2 x 8.333 = 16.7 ns after core_rst_n rises. Its first sample of the request line therefore follows the last stale request, which it refuses until it sees the line low. It sees the line low within 4 x 8.333 = 33 ns of the release, while the first new request rises on the fourth hclk edge at the earliest, more than 60 ns after the release. This order needs four core_clk periods to be shorter than three hclk periods, which holds at the clocks above. An hresetn of any length drops the request at once and keeps it low until core-ready is back, at least four hclk edges after hresetn rises, so the core half has finished or dropped the crossing access long before a new request.
 
 Floorplan
 ---------

@@ -75,14 +75,21 @@ proc check_design {} {
 
   # utilization
   # Placement still lacks the clock tree and timing repair, which add about a fifth of the cell area,
-  # so the placed figure must sit between the target over 1.25 and the target itself.
+  # so the placed figure must sit between the target over 1.25 and the target itself. The finished
+  # layout must be within two points of the target.
   set free_area [expr {$core_width * $core_height - $macro_area}]
   set utilization [expr {$cell_area / $free_area}]
   set target $::env(TARGET_UTILIZATION)
+  if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "final"} {
+    set low [expr {$target - 0.02}]
+    set high [expr {$target + 0.02}]
+  } else {
+    set low [expr {$target / 1.25}]
+    set high [expr {$target + 0.005}]
+  }
   figure "standard cell area (um2)" [format %.0f $cell_area] "" 1
-  figure "utilization, cells / (core - macros)" [format %.3f $utilization] \
-    [format "%.3f to %.3f" [expr {$target / 1.25}] $target] \
-    [expr {$utilization >= $target / 1.25 && $utilization <= $target + 0.005}]
+  figure "utilization, cells / (core - macros)" [format %.3f $utilization] [format "%.3f to %.3f" $low $high] \
+    [expr {$utilization >= $low && $utilization <= $high}]
   set sized [expr {$::env(PLACED_AREA_UM2) / $free_area}]
   figure "outline sized for, planned area / free area" [format %.3f $sized] [format "%.3f +-0.01" $target] \
     [expr {abs($sized - $target) <= 0.01}]

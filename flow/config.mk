@@ -27,9 +27,9 @@ export SCAN_CORE_CHAINS = 8
 export SCAN_HOST_CHAINS = 1
 
 # floorplan
-# The outline is sized on the placed cell area with clock tree and repair in. The first placement
-# of the full RTL (SCAN_LANES 1) held 1,347,000 um2 of cells, and the tree and repair add about 18%.
-export PLACED_AREA_UM2 = 1590000
+# The outline is sized on the placed cell area with clock tree and repair in. At global route the
+# design held 1,482,000 um2 of standard cells, antenna diodes included (run 8).
+export PLACED_AREA_UM2 = 1490000
 export TARGET_UTILIZATION = 0.46
 export CORE_ASPECT = 2.0
 export DIE_MARGIN_UM = 10

@@ -302,11 +302,16 @@ def signed_frequency(index):
     return index - 32 if index >= 16 else index
 
 
-def peak_search(points, xf, slip_tol):
+PEAK_RADIUS = 0
+
+
+def peak_search(points, xf, slip_tol, radius=PEAK_RADIUS):
     magnitude = [min(abs(re) + abs(im), 65535) for re, im in points]
 
     def kept(ku, kv):
         if abs(ku) <= 1 and abs(kv) <= 1:
+            return False
+        if radius and ku * ku + kv * kv > radius * radius:
             return False
         return 1 <= kv <= 15 or (kv == 0 and 1 <= ku <= 15)
 
@@ -390,8 +395,15 @@ class Block:
         self.results = []
         self.time = 0
 
-    def commit(self, xf):
+    def write_shadow(self, xf):
+        """Host write of the six SHADOW words, refused with ERROR while a commit is pending."""
+        if self.commit_pending:
+            return False
         self.shadow = tuple(xf)
+        return True
+
+    def commit(self, xf):
+        assert self.write_shadow(xf)
         self.commit_pending = True
 
     def _retire(self, now):
@@ -400,7 +412,7 @@ class Block:
             self.results.remove(result)
             self.step = result["step"] if result["step"] else self.step
             result["fit"]["status"] = result["status"]
-            if result["status"] == "ok" and self.apply:
+            if result["status"] == "ok" and self.apply and not result["stale"]:
                 self.staged = result["xf"]
 
     def frame(self, image, width, height, blank):
@@ -417,6 +429,11 @@ class Block:
         if self.commit_pending:
             if self.staged is not None:
                 self.discard += 1
+            # fits of earlier frames still running, counted here although the block counts them when they end
+            for result in self.results:
+                if result["status"] == "ok" and self.apply and not result["stale"]:
+                    self.discard += 1
+                result["stale"] = True
             self.active = self.shadow
         elif self.staged is not None:
             self.active = self.staged
@@ -445,7 +462,7 @@ class Block:
                 self.solver_done = end + FIT_TIME[self.lanes]
                 fit.update(solver=status, xf=result, step=step)
                 self.results.append({"done": self.solver_done, "status": status, "xf": result,
-                                     "step": step, "fit": fit})
+                                     "step": step, "fit": fit, "stale": False})
         record["drop"] = self.drop
         self.time = end + blank
         return record

@@ -40,11 +40,11 @@ module carina_lrt #(
   // resets
   logic core_rst_sync_n;
   logic host_rst_n;
-  logic both_rst_raw_n;
   logic bridge_core_rst_n;
   logic bridge_host_rst_n;
-
-  assign both_rst_raw_n = core_rst_n & hresetn;
+  logic core_up_synced;
+  logic core_up;
+  logic core_ready;
 
   reset_sync u_core_rst (
     .clk       (core_clk),
@@ -57,19 +57,31 @@ module carina_lrt #(
   // and accepts a transfer in the first cycle after reset
   assign host_rst_n = hresetn;
 
+  // each bridge half is cleared asynchronously by its own domain's reset only
   reset_sync u_bridge_core_rst (
     .clk       (core_clk),
-    .arst_n    (both_rst_raw_n),
+    .arst_n    (core_rst_n),
     .test_mode (test_mode),
     .rst_n     (bridge_core_rst_n)
   );
 
   reset_sync u_bridge_host_rst (
     .clk       (hclk),
-    .arst_n    (both_rst_raw_n),
+    .arst_n    (hresetn),
     .test_mode (test_mode),
     .rst_n     (bridge_host_rst_n)
   );
+
+  // core_rst_n seen on hclk, both edges synchronous
+  sync_2ff #(.WIDTH(1)) u_core_up_sync (
+    .clk   (hclk),
+    .rst_n (host_rst_n),
+    .d     (core_rst_n),
+    .q     (core_up_synced)
+  );
+
+  assign core_up = test_mode ? core_rst_n : core_up_synced;
+  assign core_ready = bridge_host_rst_n & core_up;
 
   // host side
   logic        req_valid;
@@ -84,7 +96,7 @@ module carina_lrt #(
   ahb_slave u_ahb (
     .hclk         (hclk),
     .hresetn      (host_rst_n),
-    .core_ready   (bridge_host_rst_n),
+    .core_ready   (core_ready),
     .ahb_sel      (ahb_sel),
     .ahb_addr     (ahb_addr),
     .ahb_trans    (ahb_trans),
@@ -112,24 +124,25 @@ module carina_lrt #(
   logic        reg_error;
 
   cdc_bridge u_cdc (
-    .hclk     (hclk),
-    .h_rst_n  (bridge_host_rst_n),
-    .core_clk (core_clk),
-    .c_rst_n  (bridge_core_rst_n),
-    .h_start  (req_valid),
-    .h_write  (req_write),
-    .h_addr   (req_addr),
-    .h_wdata  (req_wdata),
-    .h_done   (rsp_done),
-    .h_rdata  (rsp_rdata),
-    .h_error  (rsp_error),
-    .h_busy   (bridge_busy),
-    .c_access (reg_access),
-    .c_write  (reg_write),
-    .c_addr   (reg_addr),
-    .c_wdata  (reg_wdata),
-    .c_rdata  (reg_rdata),
-    .c_error  (reg_error)
+    .hclk      (hclk),
+    .h_rst_n   (bridge_host_rst_n),
+    .h_core_up (core_up),
+    .core_clk  (core_clk),
+    .c_rst_n   (bridge_core_rst_n),
+    .h_start   (req_valid),
+    .h_write   (req_write),
+    .h_addr    (req_addr),
+    .h_wdata   (req_wdata),
+    .h_done    (rsp_done),
+    .h_rdata   (rsp_rdata),
+    .h_error   (rsp_error),
+    .h_busy    (bridge_busy),
+    .c_access  (reg_access),
+    .c_write   (reg_write),
+    .c_addr    (reg_addr),
+    .c_wdata   (reg_wdata),
+    .c_rdata   (reg_rdata),
+    .c_error   (reg_error)
   );
 
   // interrupt to the fabric clock
@@ -586,6 +599,7 @@ module carina_lrt #(
   logic         peak_start;
   logic [191:0] peak_xf;
   logic [11:0]  slip_tol;
+  logic [4:0]   peak_radius;
   logic         peak_request;
   logic         peak_busy;
   logic         peak_done;
@@ -613,6 +627,7 @@ module carina_lrt #(
     .abort         (engine_abort),
     .xf            (peak_xf),
     .slip_tol      (slip_tol),
+    .radius        (peak_radius),
     .clock_request (peak_request),
     .busy          (peak_busy),
     .done          (peak_done),
@@ -681,6 +696,7 @@ module carina_lrt #(
     .peak_start       (peak_start),
     .peak_xf          (peak_xf),
     .slip_tol         (slip_tol),
+    .peak_radius      (peak_radius),
     .peak_busy        (peak_busy),
     .peak_done        (peak_done),
     .slip             (slip),

@@ -5,6 +5,7 @@ module peak_search (
   input  logic         abort,
   input  logic [191:0] xf,
   input  logic [11:0]  slip_tol,
+  input  logic [4:0]   radius,
   output logic         clock_request,
   output logic         busy,
   output logic         done,
@@ -40,6 +41,7 @@ module peak_search (
   logic signed [20:0] row1_u;
   logic signed [20:0] row1_v;
   logic [11:0] tolerance;
+  logic [9:0]  radius_limit;
 
   logic [31:0] low_data;
   logic [31:0] high_data;
@@ -121,6 +123,14 @@ module peak_search (
     end else begin
       in_half_plane = !kv[4];
     end
+  endfunction
+
+  function automatic logic [9:0] square_sum(input logic [9:0] point);
+    logic [4:0] abs_u;
+    logic [4:0] abs_v;
+    abs_u = point[4] ? 5'(-point[4:0]) : point[4:0];
+    abs_v = point[9] ? 5'(-point[9:5]) : point[9:5];
+    square_sum = {5'd0, abs_u} * {5'd0, abs_u} + {5'd0, abs_v} * {5'd0, abs_v};
   endfunction
 
   function automatic logic within_one(input logic signed [6:0] value);
@@ -228,6 +238,7 @@ module peak_search (
       row1_u <= xf[95:75];
       row1_v <= xf[127:107];
       tolerance <= slip_tol;
+      radius_limit <= radius == 5'd0 ? 10'h3FF : {5'd0, radius} * {5'd0, radius};
     end
   end
 
@@ -249,8 +260,10 @@ module peak_search (
   assign high_data = ^return_word ? pk_rd_data0 : pk_rd_data1;
   assign low_magnitude = magnitude(low_data);
   assign high_magnitude = magnitude(high_data);
-  assign low_eligible = in_half_plane({return_word, 1'b0}) & ~(second_pass & near_peak({return_word, 1'b0}, peak0_point));
-  assign high_eligible = in_half_plane({return_word, 1'b1}) & ~(second_pass & near_peak({return_word, 1'b1}, peak0_point));
+  assign low_eligible = in_half_plane({return_word, 1'b0}) & (square_sum({return_word, 1'b0}) <= radius_limit)
+                      & ~(second_pass & near_peak({return_word, 1'b0}, peak0_point));
+  assign high_eligible = in_half_plane({return_word, 1'b1}) & (square_sum({return_word, 1'b1}) <= radius_limit)
+                       & ~(second_pass & near_peak({return_word, 1'b1}, peak0_point));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

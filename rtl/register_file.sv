@@ -49,6 +49,7 @@ module register_file #(
   output logic         peak_start,
   output logic [191:0] peak_xf,
   output logic [11:0]  slip_tol,
+  output logic [4:0]   peak_radius,
   input  logic         peak_busy,
   input  logic         peak_done,
   input  logic         slip,
@@ -105,6 +106,7 @@ module register_file #(
   localparam logic [11:0] OFF_MEM_RDATA     = 12'h0B8;
   localparam logic [11:0] OFF_MEM_CMD       = 12'h0BC;
   localparam logic [11:0] OFF_CONFIG        = 12'h0C0;
+  localparam logic [11:0] OFF_PEAK_RADIUS   = 12'h0C4;
 
   typedef enum logic [2:0] {
     SEQ_IDLE,
@@ -127,6 +129,8 @@ module register_file #(
   logic         write_irq_status;
   logic         write_commit;
   logic         write_mem_cmd;
+  logic         shadow_offset;
+  logic         shadow_refused;
   logic [5:0]   write_shadow;
 
   logic         ctrl_track;
@@ -138,6 +142,7 @@ module register_file #(
   logic [11:0]  tile_x_value;
   logic [11:0]  tile_y_value;
   logic [11:0]  slip_tol_value;
+  logic [4:0]   peak_radius_value;
   logic [7:0]   window_value;
   logic [191:0] shadow;
   logic [2:0]   mem_macro;
@@ -186,6 +191,11 @@ module register_file #(
   logic         staged_taken;
   logic         stage_result;
   logic         stage_result_q;
+  logic         scan_stale;
+  logic         solver_stale;
+  logic         result_stale;
+  logic         discard_staged;
+  logic         discard_result;
   logic         discard_event;
 
   logic [31:0]  frame_count;
@@ -225,9 +235,13 @@ module register_file #(
   assign write_commit = host_write & (offset == OFF_COMMIT);
   assign write_mem_cmd = host_write & (offset == OFF_MEM_CMD) & ctrl_memtest;
 
+  // refuse shadow writes while a commit waits, because its frame start loads all six words at once
+  assign shadow_offset = (offset >= OFF_SHADOW) & (offset < OFF_COMMIT);
+  assign shadow_refused = host_write & shadow_offset & commit_pending;
+
   always_comb begin
     for (int k = 0; k < 6; k++) begin
-      write_shadow[k] = host_write & (offset == OFF_SHADOW + 12'(4 * k));
+      write_shadow[k] = host_write & !commit_pending & (offset == OFF_SHADOW + 12'(4 * k));
     end
   end
 
@@ -251,6 +265,7 @@ module register_file #(
       tile_x_value <= '0;
       tile_y_value <= '0;
       slip_tol_value <= 12'h010;
+      peak_radius_value <= '0;
       shadow <= '0;
       mem_macro <= '0;
       mem_word <= '0;
@@ -287,6 +302,10 @@ module register_file #(
         slip_tol_value <= c_wdata[11:0];
       end
 
+      if (host_write && offset == OFF_PEAK_RADIUS) begin
+        peak_radius_value <= c_wdata[4:0];
+      end
+
       for (int k = 0; k < 6; k++) begin
         if (write_shadow[k]) begin
           shadow[32*k +: 32] <= c_wdata;
@@ -310,6 +329,7 @@ module register_file #(
   assign tile_x = tile_x_value;
   assign tile_y = tile_y_value;
   assign slip_tol = slip_tol_value;
+  assign peak_radius = peak_radius_value;
   assign memtest = ctrl_memtest;
 
   // memtest edges
@@ -489,9 +509,34 @@ module register_file #(
   // the front end loaded xf_next one edge before frame_start_evt, so the delayed flags tell what it used
   assign commit_used = frame_start_evt & commit_pending_q;
   assign staged_taken = frame_start_evt & staged_valid_q;
-  assign discard_event = commit_used & staged_taken;
-  assign stage_result = solver_result & solver_ok & ctrl_apply;
   assign xf_next = commit_pending ? shadow : staged_valid ? staged : xf_active;
+
+  // a committed frame start discards every result of an earlier frame, including one staged at
+  // the load edge, one whose done pulse is in this cycle and a fit still in its scan or solver
+  assign result_stale = solver_stale | commit_used;
+  assign stage_result = solver_result & solver_ok & ctrl_apply & !result_stale;
+  assign discard_result = solver_result & solver_ok & ctrl_apply & result_stale;
+  assign discard_staged = commit_used & staged_valid;
+  assign discard_event = discard_staged | discard_result;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_stale <= 1'b0;
+      solver_stale <= 1'b0;
+    end else begin
+      if (frame_end_evt && frame_is_acc) begin
+        scan_stale <= 1'b0;
+      end else if (commit_used) begin
+        scan_stale <= 1'b1;
+      end
+
+      if (solver_start_q) begin
+        solver_stale <= scan_stale | commit_used;
+      end else if (commit_used) begin
+        solver_stale <= 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -516,6 +561,8 @@ module register_file #(
       if (stage_result) begin
         staged_valid <= 1'b1;
         staged <= solver_xf;
+      end else if (commit_used) begin
+        staged_valid <= 1'b0;
       end else if (staged_taken && !stage_result_q) begin
         staged_valid <= 1'b0;
       end
@@ -545,7 +592,7 @@ module register_file #(
       end
 
       if (discard_event) begin
-        discard_count <= add_saturating(discard_count, 3'd1);
+        discard_count <= add_saturating(discard_count, {1'b0, discard_staged & discard_result, discard_staged ^ discard_result});
       end
 
       if (dropped != 3'd0) begin
@@ -703,11 +750,12 @@ module register_file #(
       OFF_MEM_RDATA:            read_data = mem_rdata;
       OFF_MEM_CMD:              read_data = '0;
       OFF_CONFIG:               read_data = {16'd0, 8'h20, 6'd0, 2'(SCAN_LANES)};
+      OFF_PEAK_RADIUS:          read_data = {27'd0, peak_radius_value};
       default:                  read_hit = 1'b0;
     endcase
   end
 
   assign c_rdata = read_data;
-  assign c_error = !read_hit | (host_write & (offset == OFF_MEM_CMD) & !ctrl_memtest);
+  assign c_error = !read_hit | (host_write & (offset == OFF_MEM_CMD) & !ctrl_memtest) | shadow_refused;
 
 endmodule

@@ -30,6 +30,41 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# crossings between core_clk and hclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.req", "u_cdc.ack", "u_regs.irq_core"]
+reason = "the bridge's request and acknowledge and the interrupt level each cross through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+to = ["u_core_up_sync.*"]
+reason = "the core reset reaches hclk as core-ready through a two-stage synchronizer, so it changes only on hclk edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through reset_sync on core_clk for the core and for the bridge's core half"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_bridge_host_rst.*"]
+modes = ["func"]
+reason = "released through reset_sync on hclk for the bridge's hclk half"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.hold_addr", "u_cdc.hold_wdata", "u_cdc.hold_write"]
+reason = "written only when a transfer is accepted and held while the request is up, and read by the core only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.rdata_hold", "u_cdc.error_hold"]
+reason = "written by the core before it raises the acknowledge, and read on hclk only while the synchronized acknowledge is high"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -31,6 +31,7 @@ module carina_lrt_tb;
   localparam logic [11:0] MEM_RDATA     = 12'h0B8;
   localparam logic [11:0] MEM_CMD       = 12'h0BC;
   localparam logic [11:0] CONFIG        = 12'h0C0;
+  localparam logic [11:0] PEAK_RADIUS   = 12'h0C4;
 
   localparam logic [31:0] TRACK   = 32'h1;
   localparam logic [31:0] APPLY   = 32'h2;
@@ -678,7 +679,7 @@ module carina_lrt_tb;
     wait_status_clear(ST_CLEARING, 200, "clearing pass after memory test");
   endtask
 
-  task automatic run_tile(input int tile, input bit memory);
+  task automatic run_tile(input int tile, input bit memory, input bit radius = 1'b0);
     int base;
     int width;
     int height;
@@ -695,6 +696,7 @@ module carina_lrt_tb;
     write_reg(COMMIT, 32'h1);
     write_reg(TILE, {4'h0, tile_mem[base + 1][11:0], 4'h0, tile_mem[base][11:0]});
     write_reg(SLIP_TOL, tile_mem[base + 2]);
+    if (radius) write_reg(PEAK_RADIUS, tile_mem[base + 19]);
     write_reg(IRQ_ENABLE, IRQ_FFT_DONE);
     write_reg(CTRL, FFT_ARM);
     read_reg(STATUS, status);
@@ -837,6 +839,15 @@ module carina_lrt_tb;
     load_tiles("peaks");
     for (int t = 0; t < int'(tile_mem[0]); t++)
       run_tile(t, 1'b0);
+
+    // pitch 9, over the whole half plane and then within a radius of 5 bins
+    load_tiles("harmonic");
+    for (int t = 0; t < int'(tile_mem[0]); t++) begin
+      run_tile(t, 1'b0, 1'b1);
+      $display("peaks: pitch 9 with radius %0d, peaks %08h %08h, pairing %08h",
+               tile_mem[HEADER + TILE_RECORD * t + 19], tile_mem[HEADER + TILE_RECORD * t + 10],
+               tile_mem[HEADER + TILE_RECORD * t + 11], tile_mem[HEADER + TILE_RECORD * t + 16]);
+    end
   endtask
 
   task automatic test_reset_scan();
@@ -866,6 +877,76 @@ module carina_lrt_tb;
       sequence_pixels(2, 1);
       sequence_host(2, 1);
     join
+  endtask
+
+  task automatic shadow_during_commit();
+    logic [191:0] first;
+    logic [191:0] second;
+    logic [191:0] third;
+    logic [191:0] committed;
+    logic [31:0] status;
+    logic [31:0] rdata;
+    logic [31:0] marker;
+    bit error;
+    int width;
+    int refused;
+    int taken;
+    load_sequence("host_commit");
+    width = int'(seq_mem[1]);
+    first = header_xf(9);
+    second = rec_xf(1, 26);
+    third = rec_xf(3, 26);
+    window_half = seq_mem[3][7:0];
+    write_reg(WINDOW, seq_mem[3]);
+    write_xf(SHADOW_A, first);
+    write_reg(COMMIT, 32'h1);
+    send_frame(0, width, 4, first, 1'b1, 50);
+    check_xf(ACTIVE_A, first, "active after the first commit");
+
+    // half of the next set written while the commit waits for its frame start
+    write_xf(SHADOW_A, second);
+    write_reg(COMMIT, 32'h1);
+    read_reg(STATUS, status);
+    if (!status[ST_COMMIT]) fail($sformatf("STATUS %08h without COMMIT_PENDING", status));
+    for (int n = 0; n < 3; n++) begin
+      ahb(1'b1, SHADOW_A + 12'(4 * n), third[32 * n +: 32], rdata, error);
+      if (!error) fail($sformatf("SHADOW word %0d written with a commit pending gets OKAY", n));
+    end
+    check_xf(SHADOW_A, second, "shadow after refused writes");
+    send_frame(0, width, 4, second, 1'b1, 50);
+    check_xf(ACTIVE_A, second, "active after refused shadow writes");
+    read_reg(STATUS, status);
+    if (status[ST_COMMIT]) fail($sformatf("STATUS %08h, commit still pending after the frame start", status));
+
+    // the set is taken once the commit has been applied
+    write_xf(SHADOW_A, third);
+    write_reg(COMMIT, 32'h1);
+    send_frame(0, width, 4, third, 1'b1, 50);
+    check_xf(ACTIVE_A, third, "active after the next commit");
+
+    // one shadow write at each core cycle offset around a frame start
+    refused = 0;
+    taken = 0;
+    for (int offset = 0; offset < 48; offset++) begin
+      committed = offset % 2 == 0 ? first : second;
+      marker = 32'h5A00_0000 | 32'(offset);
+      write_xf(SHADOW_A, committed);
+      write_reg(COMMIT, 32'h1);
+      fork
+        begin
+          core_wait(offset);
+          send_frame(0, width, 4, committed, 1'b1, 30);
+        end
+        ahb(1'b1, SHADOW_A + 12'(4 * (offset % 6)), marker, rdata, error);
+      join
+      check_xf(ACTIVE_A, committed, $sformatf("active with a shadow write at offset %0d", offset));
+      check_reg(SHADOW_A + 12'(4 * (offset % 6)), error ? committed[32 * (offset % 6) +: 32] : marker,
+                $sformatf("shadow word written at offset %0d", offset));
+      if (error) refused++;
+      else taken++;
+    end
+    $display("host_commit: %0d shadow writes refused and %0d taken around a frame start", refused, taken);
+    if (refused == 0 || taken == 0) fail("the offsets do not cover both sides of the frame start");
   endtask
 
   task automatic test_host_commit();
@@ -908,6 +989,44 @@ module carina_lrt_tb;
         sequence_host(frames, 2);
       end
     join
+
+    // shadow writes while a commit waits for its frame start, with tracking off
+    core_reset_pulse();
+    shadow_during_commit();
+  endtask
+
+  // Each commit of the sequence is written during the frame before it. The fit of that frame is
+  // still in its solver (frame 2) or in its scan (frame 5) when the committed frame starts.
+  task automatic test_late_commit();
+    int frames;
+    logic [31:0] word;
+    load_sequence("late_commit");
+    frames = int'(seq_mem[0]);
+    program_sequence(IRQ_DISCARD);
+    seq_frames_ended = 0;
+    checks_done = 0;
+    fork
+      sequence_pixels(frames);
+      for (int f = 0; f < frames; f++) begin
+        word = rec(f + 1, 7);
+        if (f + 1 < frames && word[4]) begin
+          wait (seq_current == f);
+          core_wait(100);
+          write_xf(SHADOW_A, rec_xf(f + 1, 26));
+          write_reg(COMMIT, 32'h1);
+        end
+        wait (seq_frames_ended > f);
+        wait (core_cycle >= check_time(f));
+        check_fit(f, frames);
+        checks_done = f + 1;
+      end
+    join
+    read_reg(LATE_COUNT, word);
+    $display("late_commit: SCAN_LANES %0d, blanking %0d, FIT_CYCLES %0d, LATE_COUNT %0d",
+             lanes, frame_blank(), fit_cycles_last, word);
+    if (word == 0) fail("no late fit counted");
+    read_reg(IRQ_STATUS, word);
+    if (!word[6]) fail($sformatf("IRQ_STATUS %08h without DISCARD", word));
   endtask
 
   task automatic test_saturate();
@@ -945,6 +1064,7 @@ module carina_lrt_tb;
     check_reg(MEM_RDATA, 32'h0, "MEM_RDATA reset");
     check_reg(MEM_CMD, 32'h0, "MEM_CMD read");
     check_reg(CONFIG, {16'h0, 8'h20, 6'h0, 2'(lanes)}, "CONFIG");
+    check_reg(PEAK_RADIUS, 32'h0, "PEAK_RADIUS reset");
 
     // read and write
     count = 0;
@@ -954,6 +1074,7 @@ module carina_lrt_tb;
     rw_addr[count] = GAIN;          rw_mask[count] = 32'h0000_FFFF; count++;
     rw_addr[count] = TILE;          rw_mask[count] = 32'h0FFF_0FFF; count++;
     rw_addr[count] = SLIP_TOL;      rw_mask[count] = 32'h0000_0FFF; count++;
+    rw_addr[count] = PEAK_RADIUS;   rw_mask[count] = 32'h0000_001F; count++;
     for (int n = 0; n < 6; n++) begin
       rw_addr[count] = SHADOW_A + 12'(4 * n);
       rw_mask[count] = 32'hFFFF_FFFF;
@@ -976,7 +1097,7 @@ module carina_lrt_tb;
     // error responses
     write_reg(GAIN, 32'h1357);
     expect_error(1'b0, 12'h0AC, 3'd2, "read of unmapped 0x0AC");
-    expect_error(1'b1, 12'h0C4, 3'd2, "write of unmapped 0x0C4");
+    expect_error(1'b1, 12'h0C8, 3'd2, "write of unmapped 0x0C8");
     expect_error(1'b0, 12'h100, 3'd2, "read of unmapped 0x100");
     expect_error(1'b0, 12'hFFC, 3'd2, "read of unmapped 0xFFC");
     expect_error(1'b1, GAIN, 3'd0, "byte write");
@@ -1285,6 +1406,8 @@ module carina_lrt_tb;
     core_wait(20);
   endtask
 
+  `include "reset_crossing.svh"
+
   // watchdog
   initial begin
     longint limit_ns;
@@ -1316,6 +1439,8 @@ module carina_lrt_tb;
       "saturate":    test_saturate();
       "resets":      test_resets();
       "registers":   test_registers();
+      "late_commit": test_late_commit();
+      "reset_crossing": test_reset_crossing();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     if (lat_min != lat_max && lat_max > 0)

@@ -139,22 +139,24 @@ def sequence_file(name, frames, width, height, images, initial, window=0x60,
 
 
 def tile_file(name, tiles, width, height, images, line=0):
-    """tiles: list of (x0, y0, slip_tol, image index, transform).
+    """tiles: list of (x0, y0, slip_tol, image index, transform[, peak radius]).
     line: pixels in a line when the frame is wider than the stored image, 0 otherwise."""
     words = [len(tiles), width, height, line] + [0] * (HEADER - 4)
     results = []
-    for x0, y0, slip_tol, image_index, xf in tiles:
+    for tile in tiles:
+        x0, y0, slip_tol, image_index, xf = tile[:5]
+        radius = tile[5] if len(tile) > 5 else model.PEAK_RADIUS
         image = images[image_index]
         buffer = model.tile_words(image, width, x0, y0)
         pixels = [[image[(y0 + r) * width + x0 + c] for c in range(32)] for r in range(32)]
         points = model.fft_tile(pixels)
         banks = model.fft_bank_words(points)
-        peaks = model.peak_search(points, xf, slip_tol)
+        peaks = model.peak_search(points, xf, slip_tol, radius)
         results.append(peaks)
         head = [x0, y0, slip_tol, image_index] + pack_xf(xf)
         head += [peaks[key] for key in ("peak0", "peak1", "peak0_nb_u", "peak0_nb_v",
                                         "peak1_nb_u", "peak1_nb_v", "pairing")]
-        head += [buffer[0], buffer[511]]
+        head += [buffer[0], buffer[511], radius]
         head += [0] * (32 - len(head))
         words += head + banks[0] + banks[1]
     write_hex(name + ".hex", words, 8)
@@ -217,6 +219,15 @@ def main():
     show("host_commit", records)
     assert records[-1]["counts"][2] == 2
 
+    # commits applied while the previous frame's fit is in its solver (frame 2) and in its scan (frame 5)
+    records = sequence_file("late_commit", [0] * 7, 96, 96, [before], small, blank=LATE_BLANK,
+                            blanks={0: 1600, 4: 200}, commits={2: host_one, 5: host_two})
+    show("late_commit", records)
+    assert records[2]["counts"][0] == 1 and records[2]["counts"][2] == 1
+    assert records[2]["active"] == records[3]["active"] == host_one
+    assert not records[5]["accumulated"] and records[5]["counts"][2] == 3
+    assert records[5]["active"] == records[6]["active"] == host_two
+
     # bright 9x9 block with a one pixel offset saturates its site
     wide = lattice(10.0, 0.8, 10.2, 9.7)
     bright = lattice_image(120, 120, wide, 1200, seed=3, radius=0.40, bright=(16, 15, 12000, 1))
@@ -268,6 +279,21 @@ def main():
     assert not any(p["slip"] for p in results[:5]) and results[5]["slip"]
     assert turned[3] < 0 and not results[6]["slip"]
     assert results[7]["peak0"] >> 16 < results[6]["peak1"] >> 16 and not results[7]["slip"]
+
+    # pitch 9 puts the fundamental between bins 3 and 4 and the second harmonic near bin 7
+    ninth = lattice(9.0, 0.0, 3 - 2.5 / 9, 3 - 2.5 / 9)
+    spots = [2 + 9 * n for n in range(7)]
+    harmonic_image = [(24000 if any(s <= x <= s + 1 for s in spots) and
+                       any(s <= y <= s + 1 for s in spots) else 0) + (x * 7 + y * 3) % 5
+                      for y in range(36) for x in range(64)]
+    tiles = [(9, 0, 0x10, 0, ninth), (9, 0, 0x10, 0, ninth, 5)]
+    results = tile_file("harmonic", tiles, 64, 36, [harmonic_image])
+    for peaks in results:
+        print("harmonic     peak0 %08x peak1 %08x pairing %08x" % (
+            peaks["peak0"], peaks["peak1"], peaks["pairing"]))
+    assert results[0]["peak0"] & 0x3F3F == 0x0007 and results[0]["slip"]
+    assert {results[1]["peak0"] & 0x3F3F, results[1]["peak1"] & 0x3F3F} == {0x0004, 0x0400}
+    assert not results[1]["slip"]
 
     # half-site pitch puts two sites of one bank in every group
     dense = (ONE // 2, 0, 0, ONE // 2, 4 * ONE, 4 * ONE)

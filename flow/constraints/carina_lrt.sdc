@@ -29,7 +29,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # crossings
-# The bridge holds its data stable while the request crosses, and the interrupt and reset-state paths end
+# The bridge holds its data stable while the request crosses, and the interrupt and core-ready paths end
 # in synchronizers, so the crossings are bounded to one core period instead of timed.
 set crossing_bound 8.333
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
@@ -84,16 +84,12 @@ set_input_delay {*}$core_side -min 0.0 [get_ports core_rst_n]
 set_input_delay {*}$host_side -max 10.0 [get_ports hresetn]
 set_input_delay {*}$host_side -min 0.0 [get_ports hresetn]
 if {$::sdc_mode eq "func"} {
-  # core_rst_n is asynchronous and reaches the reset synchronizers of both clocks, where assertion is
-  # asynchronous and release is synchronized. Its delay is bounded to one core period instead of timed.
+  # core_rst_n is asynchronous. It reaches the core's reset synchronizers, where assertion is asynchronous
+  # and release is synchronized, and the core-ready synchronizer on hclk. Its delay is bounded to one core
+  # period instead of timed.
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports core_rst_n]
-  # release is resynchronized in each domain, so no hold check applies at the synchronizers
+  # every path from it ends in a synchronizer, so no hold check applies
   set_false_path -hold -from [get_ports core_rst_n]
-  # hresetn also reaches the core's bridge reset synchronizer, which is asynchronous to hclk. The bound
-  # counts from its 10 ns bus arrival, so it is one core period after that.
-  set_max_delay [expr {10.0 + $crossing_bound}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks core_clk]
-  # the same synchronizer absorbs its release, so no hold check applies there
-  set_false_path -hold -from [get_ports hresetn] -to [get_clocks core_clk]
 }
 
 # test

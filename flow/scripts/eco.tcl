@@ -28,6 +28,8 @@ proc cell_places {block} {
   return $places
 }
 
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
 # routed timing
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 puts "before the eco"
@@ -79,7 +81,6 @@ global_route -end_incremental -allow_congestion
 
 # detailed route of the changed nets
 detailed_route -output_drc [report_path 9_eco_drc.rpt] \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect

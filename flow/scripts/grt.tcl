@@ -12,7 +12,6 @@ proc report_slack {} {
 }
 
 # constraints on the built tree
-estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc flow/constraints/carina_lrt.sdc
 set_propagated_clock [all_clocks]

@@ -6,9 +6,10 @@ set ::clock_tree_built 1
 read_sdc flow/constraints/carina_lrt.sdc
 set_propagated_clock [all_clocks]
 
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
 proc route {} {
   detailed_route -output_drc [report_path 8_route_drc.rpt] \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
 }
 
