@@ -216,11 +216,10 @@ define revb_stage
 	$(REVB_ENV) $(TIMED) $(OPENROAD) flow/scripts/$(1).tcl 2>&1 | tee $(REVB_DIR)/logs/$(notdir $(basename $@)).log
 endef
 
-# Revision B takes revision A's netlist as it stands and never starts synthesis.
-$(REVB_DIR)/1_synth.v: FORCE
+# Revision B takes revision A's netlist as it stands and has no synthesis of its own.
+$(REVB_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.v FORCE
 	@mkdir -p $(@D)
-	@test -f $(BUILD_DIR)/1_synth.v || { echo "$(BUILD_DIR)/1_synth.v is missing, run make synth"; exit 1; }
-	@cmp -s $(BUILD_DIR)/1_synth.v $@ || cp $(BUILD_DIR)/1_synth.v $@
+	@cmp -s $< $@ || cp $< $@
 
 $(REVB_DIR)/2_scan.hash: $(REVB_DIR)/1_synth.v FORCE
 	$(call input_hash,$< flow/scripts/scan.tcl $(COMMON_SCRIPTS),$(SCAN_SETTINGS))
@@ -231,7 +230,7 @@ $(REVB_DIR)/2_scan.odb: $(REVB_DIR)/2_scan.hash
 scan-revb: $(REVB_DIR)/2_scan.odb
 
 # The outline and the pins come from revision A's placed database, which B does not rebuild.
-$(REVB_DIR)/3_floorplan.hash: $(REVB_DIR)/2_scan.odb FORCE
+$(REVB_DIR)/3_floorplan.hash: $(REVB_DIR)/2_scan.odb $(BUILD_DIR)/5_place.odb FORCE
 	$(call input_hash,$< $(BUILD_DIR)/5_place.odb flow/scripts/floorplan_revb.tcl flow/scripts/floorplan.tcl \
 	  flow/scripts/outline.tcl $(COMMON_SCRIPTS),$(FLOORPLAN_SETTINGS))
 
