@@ -41,7 +41,7 @@ $(BUILD_DIR)/1_synth.hash: FORCE
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.hash
 	@mkdir -p $(LOG_DIR)
 	rm -rf $(ORFS_WORK)
-	$(TIMED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) \
+	$(TIMED) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) \
 	  WORK_HOME=$(CURDIR)/$(ORFS_WORK) do-yosys-canonicalize do-yosys 2>&1 | tee $(LOG_DIR)/1_synth.log
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 
