@@ -120,8 +120,10 @@ SIGNOFF_JOBS ?= 8
 test:
 	signoff run signoff/carina_lrt.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/test
 
-ci: test placed check-placed check-floorplan check-floorplan-selftest scan-sim scan-sim-selftest reset-sim reset-sim-selftest
+ci: test placed check-placed check-floorplan check-floorplan-selftest scan-sim scan-sim-selftest reset-sim reset-sim-selftest \
+  reset-domains reset-domains-selftest fit-time fit-time-selftest
 	signoff run signoff/carina_lrt.toml --early $(BUILD_DIR)/5_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
+	signoff run signoff/carina_lrt_revb.toml --early $(BUILD_DIR)/1_synth.v -j $(SIGNOFF_JOBS) --out build/signoff/early_revb
 
 # layout picture of the placed design
 IMAGE_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)

@@ -10,6 +10,12 @@ set stage $::env(EXTRACT_STAGE)
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 write_spef [stage_path $stage.spef]
 
+# With two corners defined, timing straight after extraction read 0.8 ns better in setup and 0.2 ns
+# worse in hold than with the same file read for each corner, so the file is read back per corner.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner [stage_path $stage.spef]
+}
+
 # routed timing in functional mode
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_checks -corner slow -path_delay max -group_path_count 30 -sort_by_slack \
