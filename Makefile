@@ -161,7 +161,7 @@ $(1)/7_grt.odb: $(1)/7_grt.hash
 	$(2) $(TIMED) $(OPENROAD) flow/scripts/grt.tcl 2>&1 | tee $(1)/logs/7_grt.log
 
 $(1)/8_route.hash: $(1)/7_grt.odb FORCE
-	$$(call input_hash,$$< flow/scripts/route.tcl $(COMMON_SCRIPTS),$(ROUTE_SETTINGS))
+	$$(call input_hash,$$< flow/scripts/route.tcl flow/scripts/droute.tcl $(COMMON_SCRIPTS),$(ROUTE_SETTINGS))
 
 $(1)/8_route.odb: $(1)/8_route.hash
 	$(2) $(TIMED) $(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(1)/logs/8_route.log
@@ -171,7 +171,7 @@ $(1)/8_route.spef: $(1)/8_route.odb flow/scripts/extract.tcl
 	  | tee $(1)/logs/8_route_extract.log
 
 $(1)/9_eco.hash: $(1)/8_route.odb $(1)/8_route.spef FORCE
-	$$(call input_hash,$$< flow/scripts/eco.tcl $(COMMON_SCRIPTS),$(ECO_SETTINGS))
+	$$(call input_hash,$$< flow/scripts/eco.tcl flow/scripts/droute.tcl $(COMMON_SCRIPTS),$(ECO_SETTINGS))
 
 $(1)/final.odb: $(1)/9_eco.hash
 	$(2) $(TIMED) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(1)/logs/9_eco.log

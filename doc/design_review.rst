@@ -1,7 +1,7 @@
 Design review
 =============
 
-Rows R1 to R5, L1 to L5 and B1 to B4 came from concrete cases worked step by step through the statement of work and the plan before design work, with the plan's budgets recomputed. Each was shown with its failing case, and the plan was fixed before the specification was written. Rows N1 to N8 were found in the same way while the specification was written, by working its cycle-level rules and figures through concrete cases. Row V1 was found later by the testbench. Rows N9 to N12 came from further cases worked through the plan, and each was run as a directed test or check on the design before it was changed.
+Rows R1 to R5, L1 to L5 and B1 to B4 came from concrete cases worked step by step through the statement of work and the plan before design work, with the plan's budgets recomputed. Each was shown with its failing case, and the plan was fixed before the specification was written. Rows N1 to N8 were found in the same way while the specification was written, by working its cycle-level rules and figures through concrete cases. Row V1 was found later by the testbench. Rows N9 to N13 came from further cases worked through the plan, and each was run as a directed test or check on the design before it was changed.
 
 .. list-table::
    :header-rows: 1
@@ -142,6 +142,11 @@ Rows R1 to R5, L1 to L5 and B1 to B4 came from concrete cases worked step by ste
      - high
      - Each bridge half is cleared asynchronously only by its own domain's reset. core_rst_n reaches hclk through a two-stage synchronizer as core-ready, which ends a transfer with ERROR and drops the request on hclk edges. The holding registers have no reset, and after a core reset the core half serves no request until it has seen the request line low. The minimum reset length stays 60 ns.
      - ``make reset-domains`` (flow/reset_domains.py), ``+test=reset_crossing``
+   * - N13
+     - Two scan lanes and a frame that starts one cycle after the end of an accumulated frame. The sequencer left IDLE only after the merge's frame-end pulse, so a frame that started up to five cycles after the frame end was accumulated. Its updates took port A from the scan's reads, lane 0 finished two cycles before lane 1, and the AND of the done pulses never came. The sequencer stayed in SCAN, no fit ran again and every later frame counted as an overrun. With one lane the same collisions corrupted the fit. A frame that started in the scan and was not accumulated also replaced the solver's base copy at its end, so the step of a late fit was composed onto the result of the fit before it.
+     - high
+     - The sequencer enters WAIT_DRAIN at the edge after the frame-end group of an accumulated frame, and a frame that starts from then until the scan ends is tagged, not accumulated and counted as an overrun, however short the blanking. Only an accumulated frame copies the base transform. A lane that finishes first is held until the last one is done.
+     - ``+test=registers`` (1 to 9 cycles of blanking after an accumulated frame, each followed by the minimum, and 3 cycles after a late frame, SCAN_LANES 2 and 1)
    * - V1
      - hresetn was released through a reset synchronizer. AMBA releases HRESETn on an HCLK edge, so a read in the first hclk cycle after hresetn rose returned OKAY with 0, and a write was lost.
      - high

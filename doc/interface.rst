@@ -457,7 +457,7 @@ STATUS
      - a clearing pass runs
    * - 2
      - SCANNING
-     - a fit scan waits for the banks to drain or runs
+     - a fit scan waits for the banks to drain or runs, from the edge after the frame-end group of an accumulated frame
    * - 3
      - SOLVING
      - the solver runs
@@ -594,7 +594,7 @@ Collisions and ordering
      - no further effect, one commit stays pending
    * - frame start during a clearing pass
      - not armed, not tagged, not counted
-   * - frame start while a fit scan waits or runs
+   * - frame start after the frame-end group of an accumulated frame, until its scan ends
      - tagged, not accumulated, OVERRUN_COUNT counts it
    * - frame start while only the solver runs
      - tagged and accumulated, LATE_COUNT counts it, its step applies one frame later

@@ -172,6 +172,8 @@ The register file sequences the banks through four states: IDLE, CLEAR (a cleari
 
 A clearing pass is a scan with accumulation off. It runs at once when the core reset is released and again when CTRL.MEMTEST returns to 0, because the macros hold arbitrary data after power-up and after a march test. The front end is enabled only when that pass has finished and MEMTEST is 0, and a frame is accumulated only if CTRL.TRACK is 1 and the scan is idle (not CLEAR, WAIT_DRAIN or SCAN) at its frame start.
 
+WAIT_DRAIN begins with the frame end of an accumulated frame. If its frame-end group is sampled into S1 at edge n, the sequencer enters WAIT_DRAIN at edge n+1, and a frame-start group sampled at edge n+1 or later finds the scan busy, however short the blanking. Only an accumulated frame starts a scan.
+
 Four cycles after the merge's frame-end pulse, so from edge n+8 at the earliest, the fit scan starts. With SCAN_LANES = 2, lane L reads words 0 to 511 of bank L, one a cycle. With SCAN_LANES = 1, the single lane alternates banks: bank 0 word 0, bank 1 word 0, bank 0 word 1 and so on. Each read clears its word (zero written on port B two edges after the read). A site of bank b at word w has ``i = 2*w[3:0] + b`` and ``j = w[8:4]``, centred as ``ic = i - 16`` and ``jc = j - 16``. A marked site adds 1 to SAT_COUNT and is skipped. A site with S below OCC_THRESHOLD is skipped. Any other site adds into 48-bit signed matrix sums and 40-bit signed right-hand sides:
 
 .. code-block:: text
@@ -181,7 +183,7 @@ Four cycles after the merge's frame-end pulse, so from edge n+8 at the earliest,
    bx0 += Mx*ic     bx1 += Mx*jc     bx2 += Mx
    by0 += My*ic     by1 += My*jc     by2 += My
 
-A scan starts only after the frame's last update is written, and a frame is accumulated only while the scan is idle, so updates and scan accesses never meet in a bank. Weighting by S removes any per-site division. The sums of all scan lanes are added before the solver starts. If the solver is still busy when the scan ends, the sums are discarded and OVERRUN_COUNT counts it.
+A scan starts only after the frame's last update is written, and a frame is accumulated only while the scan is idle, so updates and scan accesses never meet in a bank. Weighting by S removes any per-site division. The scan ends when the last lane has finished, and the sums of all scan lanes are added before the solver starts. If the solver is still busy when the scan ends, the sums are discarded and OVERRUN_COUNT counts it.
 
 fit_solver solves ``N x = bx`` and ``N y = by``, which share the matrix, with one pipelined signed 32x32 multiplier and one divider that yields one quotient bit a cycle. The algorithm is exact integer arithmetic, and ``>>>`` is an arithmetic shift (floor) throughout:
 
@@ -203,7 +205,7 @@ fit_solver solves ``N x = bx`` and ``N y = by``, which share the matrix, with on
    tu' = tu - ((G00*tu + G01*tv) >>> 20) - gu
    tv' = tv - ((G10*tu + G11*tv) >>> 20) - gv
 
-This is ``M' = (I - G) M`` and ``t' = (I - G) t - g e``. All multiplier operands fit in 32 bits (n below 2^15, cofactors below 2^31, b below 2^17, G and the transform words 32-bit). The base transform (a to tv above) is the transform that was active during the frame whose sums are solved. The register file copies it at that frame's end and loads it into the solver only when the solver starts, so a short frame that ends while the solver runs cannot replace it. Composing a step onto any later transform would make the loop oscillate when a fit is late. The solver reports ok, singular or out of range, the result transform and the step (D00, D01, D10, D11, eu, ev).
+This is ``M' = (I - G) M`` and ``t' = (I - G) t - g e``. All multiplier operands fit in 32 bits (n below 2^15, cofactors below 2^31, b below 2^17, G and the transform words 32-bit). The base transform (a to tv above) is the transform that was active during the frame whose sums are solved. The register file copies it at the end of each accumulated frame and loads it into the solver only when the solver starts. A frame that is not accumulated leaves the copy alone, and a short frame that ends while the solver runs cannot replace it. Composing a step onto any later transform would make the loop oscillate when a fit is late. The solver reports ok, singular or out of range, the result transform and the step (D00, D01, D10, D11, eu, ev).
 
 Staging
 ~~~~~~~
@@ -378,7 +380,7 @@ The result is staged at the edge after the done pulse, and the front end loads t
 * 830 cycles with SCAN_LANES = 2,
 * 1,430 cycles with SCAN_LANES = 1.
 
-This covers scan and solver, so FIT_CYCLES must not exceed 828 and 1,428. With less blanking the block still works. A frame that starts during the scan is not accumulated and counts as an overrun, and a frame that starts during the solver is accumulated, counts as late, and takes the step one frame later.
+This covers scan and solver, so FIT_CYCLES must not exceed 828 and 1,428. With less blanking the block still works, down to one cycle (a frame-start group right after the frame-end group). A frame that starts from edge n+1 until the scan ends is not accumulated and counts as an overrun, and a frame that starts during the solver is accumulated, counts as late, and takes the step one frame later.
 
 Tile origin
 ~~~~~~~~~~~

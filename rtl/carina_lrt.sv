@@ -440,12 +440,12 @@ module carina_lrt #(
   end
 
   // unused lane ports drive zero, so an OR merges the lanes
-  // lanes start together and run in lockstep, so their done pulses coincide
   logic [8:0]  clr0_addr_any;
   logic [8:0]  clr1_addr_any;
   logic [10:0] sat_count;
   logic        scan_busy;
   logic        scan_done;
+  logic [SCAN_LANES-1:0] lane_finished;
 
   always_comb begin
     clr0_addr_any = '0;
@@ -463,7 +463,20 @@ module carina_lrt #(
   assign clr0_addr  = clr0_addr_any;
   assign clr1_addr  = clr1_addr_any;
   assign scan_busy  = |lane_busy;
-  assign scan_done  = &lane_done;
+
+  // hold a lane's done until the last lane finishes, so lanes that end apart cannot leave the
+  // sequencer waiting in SCAN
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      lane_finished <= '0;
+    end else if (scan_done) begin
+      lane_finished <= '0;
+    end else begin
+      lane_finished <= lane_finished | lane_done;
+    end
+  end
+
+  assign scan_done = &(lane_done | lane_finished);
 
   // solver
   logic         solver_start;

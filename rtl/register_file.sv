@@ -156,6 +156,7 @@ module register_file #(
   seq_state_t   seq_state;
   logic [1:0]   drain_count;
   logic         clear_done;
+  logic         fit_request;
   logic         scan_idle;
   logic         status_clearing;
   logic         status_scanning;
@@ -346,7 +347,10 @@ module register_file #(
   end
 
   // fit sequencer
-  assign scan_idle = (seq_state == SEQ_IDLE);
+  // the banks count as busy from the fitted frame's end, so a frame that starts in a short blanking
+  // is not accumulated and its updates never meet the scan
+  assign fit_request = frame_end_evt & frame_is_acc;
+  assign scan_idle = (seq_state == SEQ_IDLE) & !fit_request;
   assign front_enable = clear_done & !ctrl_memtest;
   assign acc_allow = ctrl_track & front_enable & scan_idle;
   assign scan_finished = (seq_state == SEQ_SCAN) & scan_done & !ctrl_memtest;
@@ -373,9 +377,9 @@ module register_file #(
       end else begin
         case (seq_state)
           SEQ_IDLE: begin
-            if (acc_frame_end) begin
+            if (fit_request) begin
               seq_state <= SEQ_DRAIN;
-              drain_count <= 2'd2;
+              drain_count <= 2'd3;
             end
           end
           // wait for the scan unit to go idle, because a scan abandoned by memtest runs to its end
@@ -392,12 +396,13 @@ module register_file #(
               clear_done <= 1'b1;
             end
           end
+          // hold at 3 until the merge's frame-end pulse, then wait two cycles for the last bank write
           SEQ_DRAIN: begin
             if (drain_count == 2'd0) begin
               seq_state <= SEQ_SCAN;
               scan_start_q <= 1'b1;
               scan_accumulate <= 1'b1;
-            end else begin
+            end else if (drain_count != 2'd3 || acc_frame_end) begin
               drain_count <= drain_count - 2'd1;
             end
           end
@@ -446,7 +451,7 @@ module register_file #(
 
   // solver control
   assign solver_result = solver_done & !solver_ignore & !ctrl_memtest;
-  assign solver_base_load = frame_end_evt;
+  assign solver_base_load = fit_request;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -498,7 +503,7 @@ module register_file #(
         fit_counting <= 1'b0;
       end
 
-      if (frame_end_evt && frame_is_acc) begin
+      if (fit_request) begin
         fit_counting <= 1'b1;
         fit_count <= 16'd1;
       end
@@ -524,7 +529,7 @@ module register_file #(
       scan_stale <= 1'b0;
       solver_stale <= 1'b0;
     end else begin
-      if (frame_end_evt && frame_is_acc) begin
+      if (fit_request) begin
         scan_stale <= 1'b0;
       end else if (commit_used) begin
         scan_stale <= 1'b1;

@@ -486,7 +486,7 @@ module carina_lrt_tb;
       seq_end[seq_current] = core_cycle;
       seq_frames_ended = seq_current + 1;
     end
-    idle_pixels(blank > 1 ? blank - 1 : 1);
+    if (blank > 1) idle_pixels(blank - 1);
   endtask
 
   // bring-up
@@ -1029,6 +1029,25 @@ module carina_lrt_tb;
     if (!word[6]) fail($sformatf("IRQ_STATUS %08h without DISCARD", word));
   endtask
 
+  // Frame 1 is late and frame 2 starts 3 cycles after it, so the counts move on before the checks of
+  // frames 0 and 1 could end. Only frames 2 and 3 are checked.
+  task automatic short_blank_late();
+    int frames;
+    load_sequence("short_blank_late");
+    frames = int'(seq_mem[0]);
+    program_sequence(32'h0);
+    seq_frames_ended = 0;
+    checks_done = 0;
+    fork
+      sequence_pixels(frames);
+      begin
+        wait (seq_frames_ended > 1);
+        checks_done = 2;
+        sequence_host(frames, 2);
+      end
+    join
+  endtask
+
   task automatic test_saturate();
     logic [31:0] word;
     run_sequence("saturate");
@@ -1161,6 +1180,17 @@ module carina_lrt_tb;
     run_sequence("overrun");
     read_reg(IRQ_STATUS, data);
     if (!data[4]) fail($sformatf("IRQ_STATUS %08h without OVERRUN", data));
+
+    // frame starts 1 to 9 cycles after an accumulated frame
+    core_reset_pulse();
+    run_sequence("short_blank");
+    wait_status_clear(ST_SCANNING, 100, "SCANNING after the short blankings");
+    read_reg(OVERRUN_COUNT, data);
+    $display("registers: SCAN_LANES %0d, blanking of 1 to 9 cycles, OVERRUN_COUNT %0d", lanes, data);
+
+    // a late fit staged just before a frame start in the scan
+    core_reset_pulse();
+    short_blank_late();
 
     // solver rejects leave the transform alone
     core_reset_pulse();

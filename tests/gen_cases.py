@@ -310,6 +310,27 @@ def main():
     show("overrun", records)
     assert records[1]["counts"][1] == 1 and not records[1]["accumulated"]
 
+    # frame starts 1 to 9 cycles after an accumulated frame, each pair followed by the minimum blanking
+    gaps = list(range(1, 10))
+    records = sequence_file("short_blank", [0] + [0, 1] * len(gaps) + [0], 96, 96, [before, after], small,
+                            blanks={2 * n + 1: gap for n, gap in enumerate(gaps)})
+    show("short_blank", records)
+    for n in range(len(gaps)):
+        accumulated, skipped = records[2 * n + 1], records[2 * n + 2]
+        assert accumulated["accumulated"] and accumulated["fit"]["solver"] == "ok"
+        assert not skipped["accumulated"] and skipped["counts"][1] == n + 1
+    assert records[-1]["accumulated"] and records[-1]["fit"]["solver"] == "ok"
+    assert records[-1]["counts"][:3] == (0, len(gaps), 0)
+
+    # the fit of frame 0 ends in frame 1, and frame 2 starts 3 cycles after frame 1 and loads its result
+    records = sequence_file("short_blank_late", [0] * 4, 64, 32, [overrun_image], overrun_truth,
+                            blank=LATE_BLANK, blanks={1: 3, 2: 2000})
+    show("short_blank_late", records)
+    assert records[1]["counts"][0] == 1 and not records[2]["accumulated"]
+    assert records[1]["active"] == overrun_truth
+    assert records[2]["active"] == records[0]["fit"]["xf"]
+    assert records[3]["active"] == records[1]["fit"]["xf"]
+
     # one bright row and a dim site beside it leave the solver out of range
     row_truth = lattice(8.0, 0.0, 12.0, 15.0)
     row_image = lattice_image(64, 24, row_truth, 1500, seed=8, background=0)

@@ -28,7 +28,7 @@ proc cell_places {block} {
   return $places
 }
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source flow/scripts/droute.tcl
 
 # routed timing
 set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -80,13 +80,9 @@ puts "eco: $changed_cells cells added, resized or moved, $removed_cells removed,
 global_route -end_incremental -allow_congestion
 
 # detailed route of the changed nets
-detailed_route -output_drc [report_path 9_eco_drc.rpt] \
-  -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
-check_placement -verbose
-check_antennas -report_file [report_path 9_eco_antennas.rpt]
-puts "router violations [detailed_route_num_drvs]"
+route_and_repair_antennas 9_eco
 report_design_area
 
 # outputs
