@@ -48,6 +48,11 @@ export PDN_TM1_OFFSET = 13.6
 
 # placement
 export PLACE_DENSITY = 0.60
+export PORT_BUFFER_CELL = sg13g2_buf_4
+# Electrical repair aims below Liberty's limits, because sign-off's extraction put a memory data
+# input 3% over its slew limit after repair to the limit itself.
+export SLEW_MARGIN_PCT = 10
+export CAP_MARGIN_PCT = 10
 export PLACE_REPAIR_TIMING = 1
 export NUM_CORES ?= 7
 

@@ -82,7 +82,16 @@ uncertainty. Area is placed standard-cell area without the macros.
      - not run
      - not run
      - 1,478,700 (with tree and repair)
+   * - :doc:`r08_fft_banks_first_route`
+     - fcb7974 to 2d2e58d, working-tree netlist
+     - GDS
+     - +0.174 (extracted)
+     - 0.000
+     - +0.005 (extracted)
+     - 0
+     - 0 (router)
+     - 1,482,100 (routed, with tree, repair and diodes)
 
 Hold in runs 2, 3, 4 and 6 is reported before the clock tree and before any
-hold repair, so its negative figures are expected at that stage. No run has reached detailed
-routing yet, so no DRC count exists.
+hold repair, so its negative figures are expected at that stage. The DRC count is the
+detailed router's own, and the kit's deck is run by the sign-off.

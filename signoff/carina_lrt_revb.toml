@@ -30,6 +30,12 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# HTRANS[0] only tells SEQ from NONSEQ, and the slave takes both alike
+[[allow]]
+what = "unread_input"
+names = ["ahb_trans[0]"]
+reason = "the slave answers every NONSEQ or SEQ transfer the same way, so only HTRANS[1] is read"
+
 # crossings between core_clk and hclk
 [[crossing]]
 scheme = "synchroniser"
@@ -47,13 +53,6 @@ scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously, released through reset_sync on core_clk for the core and for the bridge's core half"
-
-[[crossing]]
-scheme = "reset"
-from = ["hresetn"]
-to = ["u_bridge_host_rst.*"]
-modes = ["func"]
-reason = "released through reset_sync on hclk for the bridge's hclk half"
 
 [[crossing]]
 scheme = "qualified"

@@ -155,7 +155,7 @@ close $report
 # and the shift paths are repaired too. Setup is repaired in functional mode only, because the scan
 # enable has no setup check at the functional period and would take the whole effort.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 

@@ -39,12 +39,14 @@ set before [cell_places $block]
 # repair
 remove_fillers
 global_route -start_incremental
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+# Only real misses are repaired, with no margin and no electrical repair, because nets that the
+# repair creates have no parasitics here and fall back to wire-load models. The first ECO, with a
+# hold margin and electrical repair, changed 48 cells, and sign-off then found a 339 fF load on a
+# new buffer and -1.2 ns on a clock-gate enable.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.0
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin 0.0
 detailed_placement
 
 # rip up what changed

@@ -119,7 +119,7 @@ report_slack
 # As at the tree, electrical and hold repair see the scan paths and setup repair the functional mode.
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion

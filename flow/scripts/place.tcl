@@ -17,9 +17,14 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 source flow/scripts/scan_stitch.tcl
 place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance 0 -min_distance 2
 
+# port buffers
+# Every port that switches gets a buffer of its own, so that its load and drive are the buffer's.
+# The chains are stitched first, because the scan outputs only then have their drivers.
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER_CELL)
+
 # repair
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
 
 # detailed placement
 # Timing is repaired on legal positions, because legalizing after repair undid most of it.
@@ -41,7 +46,7 @@ if {$::env(PLACE_REPAIR_TIMING)} {
     estimate_parasitics -placement
     repair_timing -setup -skip_last_gasp -skip_buffering
   }
-  repair_design
+  repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
   detailed_placement
 }
 optimize_mirroring
