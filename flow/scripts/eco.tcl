@@ -41,8 +41,8 @@ remove_fillers
 global_route -start_incremental
 # Only real misses are repaired, with no margin and no electrical repair, because nets that the
 # repair creates have no parasitics here and fall back to wire-load models. The first ECO, with a
-# hold margin and electrical repair, changed 48 cells, and sign-off then found a 339 fF load on a
-# new buffer and -1.2 ns on a clock-gate enable.
+# hold margin and electrical repair, put a buf_1 on 146 fF in a clock-gate enable path, which went
+# from +0.176 ns to -0.678 ns in routed timing and to -1.2 ns at sign-off.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.0
 unset_case_analysis [get_ports {scan_en test_mode}]
