@@ -134,6 +134,7 @@ runs/carina_lrt_placed.png: $(BUILD_DIR)/5_place.odb flow/scripts/layout_image.p
 
 image: runs/carina_lrt_placed.png
 
+
 # clock tree, global route, detailed route, eco and gds
 # The same rules serve both revisions: $(1) is the build folder and $(2) the environment.
 .PHONY: cts grt route final gds handoff handoff-revb cts-revb grt-revb route-revb final-revb gds-revb
@@ -332,3 +333,15 @@ signoff: gds gds-revb handoff handoff-revb
 	  --out build/signoff/test || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "MISS $$check"; status=1; }; done; \
 	exit $$status
+
+# layout pictures of the finished levels
+.PHONY: image-final
+runs/carina_lrt_final.png: $(BUILD_DIR)/final.odb flow/scripts/layout_image.py
+	IMAGE_DEF=$(BUILD_DIR)/final.def IMAGE_PNG=$@ IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_LYP=$(PLATFORM_DIR)/sg13g2.lyp \
+	  $(PYTHON_EXE) flow/scripts/layout_image.py
+
+runs/carina_lrt_revb_final.png: $(REVB_DIR)/final.odb flow/scripts/layout_image.py
+	IMAGE_DEF=$(REVB_DIR)/final.def IMAGE_PNG=$@ IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_LYP=$(PLATFORM_DIR)/sg13g2.lyp \
+	  $(PYTHON_EXE) flow/scripts/layout_image.py
+
+image-final: runs/carina_lrt_final.png runs/carina_lrt_revb_final.png

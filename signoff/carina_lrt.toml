@@ -57,13 +57,13 @@ reason = "asserted asynchronously, released through reset_sync on core_clk for t
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cdc.hold_addr", "u_cdc.hold_wdata", "u_cdc.hold_write"]
-reason = "written only when a transfer is accepted and held while the request is up, and read by the core only while the synchronized request is high"
+from = ["u_cdc.c_addr", "u_cdc.c_wdata", "u_cdc.c_write"]
+reason = "the bridge's address, write data and direction registers (named after their outputs in the netlist) are written only when a transfer is accepted and held while the request is up, and the core reads them only while the synchronized request is high"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cdc.rdata_hold", "u_cdc.error_hold"]
-reason = "written by the core before it raises the acknowledge, and read on hclk only while the synchronized acknowledge is high"
+from = ["u_cdc.h_rdata", "u_cdc.h_error"]
+reason = "the bridge's read data and error registers are written by the core before it raises the acknowledge, and read on hclk only while the synchronized acknowledge is high"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
