@@ -85,6 +85,9 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export DRT_END_ITERATION = 64
 export DRT_ANTENNA_ROUNDS = 3
 
+# eco
+export ECO_SETUP_MARGIN = 0.3
+
 # revision b
 # Expected utilization of the cut outline, with the same cell area as revision A.
 export REVB_TARGET_UTILIZATION = 0.525

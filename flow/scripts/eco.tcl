@@ -39,12 +39,16 @@ set before [cell_places $block]
 # repair
 remove_fillers
 global_route -start_incremental
-# Only real misses are repaired, with no margin and no electrical repair, because nets that the
+# Sign-off's slow corner scales the extracted capacitance by 1.12, which took the front end's
+# frame-start fan-out from +0.189 ns here to -0.086 ns there. Setup is therefore repaired to a
+# margin, by sizing alone, so that every net keeps its extracted parasitics.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning -skip_buffer_removal
+
+# Hold is repaired only where it misses, with no margin and no electrical repair, because nets that a
 # repair creates have no parasitics here and fall back to wire-load models. The first ECO, with a
 # hold margin and electrical repair, put a buf_1 on 146 fF in a clock-gate enable path, which went
 # from +0.176 ns to -0.678 ns in routed timing and to -1.2 ns at sign-off.
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 0.0
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 0.0
 detailed_placement
