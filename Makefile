@@ -161,15 +161,18 @@ $(1)/7_grt.hash: $(1)/6_cts.odb FORCE
 	$$(call input_hash,$$< flow/scripts/grt.tcl $(COMMON_SCRIPTS),$(GRT_SETTINGS))
 
 $(1)/7_grt.odb: $(1)/7_grt.hash
+	@mkdir -p $(1)/logs
 	$(2) $(TIMED) $(OPENROAD) flow/scripts/grt.tcl 2>&1 | tee $(1)/logs/7_grt.log
 
 $(1)/8_route.hash: $(1)/7_grt.odb FORCE
 	$$(call input_hash,$$< flow/scripts/route.tcl flow/scripts/droute.tcl $(COMMON_SCRIPTS),$(ROUTE_SETTINGS))
 
 $(1)/8_route.odb: $(1)/8_route.hash
+	@mkdir -p $(1)/logs
 	$(2) $(TIMED) $(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(1)/logs/8_route.log
 
 $(1)/8_route.spef: $(1)/8_route.odb flow/scripts/extract.tcl
+	@mkdir -p $(1)/logs
 	$(2) EXTRACT_ODB=$$< EXTRACT_STAGE=8_route $(TIMED) $(OPENROAD) flow/scripts/extract.tcl 2>&1 \
 	  | tee $(1)/logs/8_route_extract.log
 
@@ -177,13 +180,16 @@ $(1)/9_eco.hash: $(1)/8_route.odb $(1)/8_route.spef FORCE
 	$$(call input_hash,$$< flow/scripts/eco.tcl flow/scripts/droute.tcl $(COMMON_SCRIPTS),$(ECO_SETTINGS))
 
 $(1)/final.odb: $(1)/9_eco.hash
+	@mkdir -p $(1)/logs
 	$(2) $(TIMED) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(1)/logs/9_eco.log
 
 $(1)/final.spef: $(1)/final.odb flow/scripts/extract.tcl
+	@mkdir -p $(1)/logs
 	$(2) EXTRACT_ODB=$$< EXTRACT_STAGE=final $(TIMED) $(OPENROAD) flow/scripts/extract.tcl 2>&1 \
 	  | tee $(1)/logs/final_extract.log
 
 $(1)/final.gds: $(1)/final.odb
+	@mkdir -p $(1)/logs
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	  --output $(1)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --reference-dir $(1) \
 	  --map-files $(PLATFORM_DIR)/sg13g2.map
@@ -192,6 +198,7 @@ $(1)/final.gds: $(1)/final.odb
 	  -rd tech_file=$(1)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(1)/logs/final_gds.log
 
 $(1)/handoff/$(DESIGN_NAME)_slow.lib: $(1)/final.spef flow/scripts/handoff.tcl
+	@mkdir -p $(1)/logs
 	$(2) CORNERS=slow HANDOFF_CORNER=slow $(OPENROAD) flow/scripts/handoff.tcl 2>&1 | tee $(1)/logs/handoff_slow.log
 	$(2) CORNERS=fast HANDOFF_CORNER=fast $(OPENROAD) flow/scripts/handoff.tcl 2>&1 | tee $(1)/logs/handoff_fast.log
 endef

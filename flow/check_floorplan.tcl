@@ -330,7 +330,8 @@ proc first_stage {inst clock_of} {
   return 0
 }
 
-# Follow the chain from a net through buffers to the next scan data pin until the scan output's net.
+# Follow the chain from a net through buffers and hold delay cells to the next scan data pin until the
+# scan output's net.
 proc trace_chain {net end} {
   set chain {}
   while {$net ne "NULL" && $net ne $end} {
@@ -361,7 +362,8 @@ proc scan_load {net end} {
       if {$name eq "SCD"} {
         return $inst
       }
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && $name eq "A"} {
+      set master [[$inst getMaster] getName]
+      if {([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]) && $name eq "A"} {
         lappend pending [[$inst findITerm X] getNet]
       }
     }

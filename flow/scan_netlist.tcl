@@ -6,7 +6,13 @@ file mkdir $::env(SCAN_SIM_DIR)
 write_verilog [file join $::env(SCAN_SIM_DIR) 5_place.v]
 
 # chains from the database
-# Placement repair buffers some chain nets and the scan ports, so the trace walks through buffers.
+# Repair buffers some chain nets and the scan ports, and hold repair puts delay cells on shift paths,
+# so the trace walks through both.
+proc is_repeater {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
+}
+
 proc scan_loads {net} {
   set loads {}
   foreach pin [$net getITerms] {
@@ -14,7 +20,7 @@ proc scan_loads {net} {
     set name [[$pin getMTerm] getName]
     if {$name eq "SCD"} {
       lappend loads $inst
-    } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [$pin isInputSignal]} {
+    } elseif {[is_repeater $inst] && [$pin isInputSignal]} {
       lappend loads {*}[scan_loads [[$inst findITerm X] getNet]]
     }
   }
@@ -28,7 +34,7 @@ proc port_loads {net} {
   }
   foreach pin [$net getITerms] {
     set inst [$pin getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [$pin isInputSignal]} {
+    if {[is_repeater $inst] && [$pin isInputSignal]} {
       lappend ports {*}[port_loads [[$inst findITerm X] getNet]]
     }
   }

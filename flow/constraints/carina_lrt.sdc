@@ -30,8 +30,8 @@ set_timing_derate -late 1.05 -net_delay
 
 # crossings
 # The bridge holds its data stable while the request crosses, and the interrupt and core-ready paths end
-# in synchronizers, so the crossings are bounded to one core period instead of timed.
-set crossing_bound 8.333
+# in synchronizers, so the crossings are bounded to one core period of the mode instead of timed.
+set crossing_bound $core_period
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 # the same bound for the host-to-core crossings
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
