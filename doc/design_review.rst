@@ -75,7 +75,7 @@ Rows R1 to R5, L1 to L5 and B1 to B4 came from concrete cases worked step by ste
    * - B3
      - The four-fifths pin rule was checked on revision A's edges only, and the tile buffer at the north-east corner closed the top of the east edge.
      - medium
-     - Pin windows are given in um from the north corners for both revisions, with an 80 um butterfly channel and the FFT logic west of the east column.
+     - Pin windows are given in um from the north corners for both revisions. The FFT banks first faced each other across an 80 um channel, which overflowed in global routing (run 5), and now sit side by side in the south row.
      - ``flow/check_floorplan.tcl``
    * - B4
      - As R4.

@@ -483,17 +483,17 @@ Outline
    2P macros   4 x 685.49 x 219.77 um   =   602,600 um2
    1P macros   3 x 416.64 x 191.34 um   =   239,160 um2
    macros                               =   841,760 um2
-   cells       1,347,000 x 1.18         = 1,590,000 um2 (rounded)
-   cell area   1,590,000 / 0.46         = 3,456,522 um2
-   core                                 = 4,298,282 um2
-   at 2:1      H = sqrt(4,298,282 / 2)  = 1,466.0 um, W = 2,932.0 um
+   cells, routed (run 8)                = 1,490,000 um2 (rounded)
+   cell area   1,490,000 / 0.46         = 3,239,130 um2
+   core                                 = 4,080,890 um2
+   at 2:1      H = sqrt(4,080,890 / 2)  = 1,428.4 um, W = 2,856.9 um
 
-The core is rounded up to whole rows and sites, 2,933.28 x 1,466.64 um (2,933 x 1,467 um), which gives 1,590,000 / (4,302,066 - 841,760) = 46.0% utilization. The die adds about 10 um on each side, 2,953 x 1,489 um (aspect 1.98).
+The first placement (1,347,000 um2 with 18% added for the tree and repair) sized the first outline. The outline is now sized on the standard-cell area of the first routed layout, with tree, repair and antenna diodes in. The core is rounded to whole rows and sites, 2,857.92 x 1,428.84 um, which gives 1,490,000 / (4,083,540 - 841,760) = 46.0% utilization. The die adds about 10 um on each side, 2,878.08 x 1,451.52 um (aspect 1.98).
 
 Revision A
 ~~~~~~~~~~
 
-The signal pins of both macro types lie on the face that is south in R0. Halos are 40 um on pin faces and 10 um on the other faces, except on the facing pin edges of the two FFT banks, which keep 10 um. Each macro sits against the core edge, so its outer halo lies in the die margin. Positions are the lower-left corner in core coordinates.
+The signal pins of both macro types lie on the face that is south in R0. Halos are 40 um on pin faces and 10 um on the other faces. Each macro sits against the core edge, so its outer halo lies in the die margin. Positions are the lower-left corner in core coordinates.
 
 .. list-table::
    :header-rows: 1
@@ -504,39 +504,41 @@ The signal pins of both macro types lie on the face that is south in R0. Halos a
      - pins face
    * - u_bank0.u_ram_lo
      - R0
-     - 563.04, 1,246.87
+     - 525.12, 1,209.07
      - south
    * - u_bank0.u_ram_hi
      - R0
-     - 1,268.64, 1,246.87
+     - 1,230.72, 1,209.07
      - south
    * - u_tile.u_ram
      - R0
-     - 2,516.64, 1,275.30
+     - 2,441.28, 1,237.50
      - south
    * - u_bank1.u_ram_lo
      - MX
-     - 563.04, 0
+     - 525.12, 0
      - north
    * - u_bank1.u_ram_hi
      - MX
-     - 1,268.64, 0
+     - 1,230.72, 0
      - north
    * - u_fft.u_bank0
      - MX
-     - 2,516.64, 0
+     - 2,004.48, 0
      - north
    * - u_fft.u_bank1
-     - R0
-     - 2,516.64, 271.34
-     - south
+     - MX
+     - 2,441.28, 0
+     - north
 
-The 2P macros form a north row and a south row with their pins facing the band between them, the low and high word of each bank side by side. The site-bank read-modify-write logic and the scan lanes lie along each row's pin face. The west 553 um of the core holds the AHB slave and bridge in the north, the front end, lanes and merge in the band, and the scan pins' logic in the south. The east column holds the tile buffer at the north edge and the two FFT banks facing each other across an 80 um channel at the south edge. The channel carries the butterfly datapath under a partial placement blockage at 50% density. The rest of the FFT logic, the peak search, the solver and the register file lie in the band west of the east column. The tag pipe crosses the band west to east, with S4 at mid-width.
+The 2P macros form a north row and a south row with their pins facing the band between them, the low and high word of each bank side by side. The site-bank read-modify-write logic and the scan lanes lie along each row's pin face. The west 515 um of the core holds the AHB slave and bridge in the north, the front end, lanes and merge in the band, and the scan pins' logic in the south. The tile buffer sits at the east end of the north row, and the two FFT banks sit side by side at the east end of the south row, 20 um apart, with their pins facing north. The FFT logic, the peak search, the solver and the register file lie in the band. The tag pipe crosses the band west to east, with S4 at mid-width.
+
+The FFT banks first faced each other across an 80 um channel in the east column. Their pins could then be reached only from the west, and global routing overflowed 1,989 times over them. Side by side in the south row the same netlist routed globally without overflow.
 
 Revision B
 ~~~~~~~~~~
 
-The frame-buffer controller takes a strip along the south edge a tenth of revision A's core height, 146.66 um (about 147 um). Revision B's core is 2,933 x 1,320 um and its die 2,953 x 1,343 um. The north row and the tile buffer keep their distance from the north edge, so in core coordinates the north row sits at y = 1,100.21 um and the tile buffer at y = 1,128.64 um. The south row and the FFT banks move north with the edge and keep their core coordinates. The width stays, and the north, west and east pins keep their distance from the north corners. The south pins follow the new edge. Utilization becomes 1,590,000 / (3,871,859 - 841,760) = 52.5%, which is below 55% although the macro area does not shrink with the core. The netlist is revision A's synthesized netlist, unchanged.
+The frame-buffer controller takes a strip along the south edge a tenth of revision A's core height, rounded to 38 rows, 143.64 um. Revision B's core is 2,857.92 x 1,285.20 um and its die 2,878.08 x 1,307.88 um. The north row and the tile buffer keep their distance from the north edge, so in core coordinates the north row sits at y = 1,065.43 um and the tile buffer at y = 1,093.86 um. The south row and the FFT banks move north with the edge and keep their core coordinates. The width stays, and the north, west and east pins keep their distance from the north corners. The south pins follow the new edge. Utilization becomes 1,490,000 / (3,673,000 - 841,760) = 52.6%, which is below 55% because the macro area does not shrink with the core. The netlist is revision A's synthesized netlist, unchanged.
 
 Pins
 ~~~~

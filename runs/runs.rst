@@ -91,6 +91,24 @@ uncertainty. Area is placed standard-cell area without the macros.
      - 0
      - 0 (router)
      - 1,482,100 (routed, with tree, repair and diodes)
+   * - :doc:`r09_first_full_pass`, revision A
+     - 0e15701 (RTL 2d2e58d)
+     - GDS, sign-off
+     - -0.086 (sign-off)
+     - -0.139
+     - met
+     - 0
+     - 0 (router), 0 in the kit's main deck
+     - 1,489,045 (45.9%)
+   * - :doc:`r09_first_full_pass`, revision B
+     - 0e15701 and 117f9a2 (RTL 2d2e58d)
+     - GDS, sign-off
+     - -0.595 (sign-off)
+     - -27.3
+     - met
+     - 0
+     - 0 (router), deck not finished
+     - 1,489,902 (52.6%)
 
 Hold in runs 2, 3, 4 and 6 is reported before the clock tree and before any
 hold repair, so its negative figures are expected at that stage. The DRC count is the
