@@ -679,16 +679,11 @@ module carina_lrt_tb;
     wait_status_clear(ST_CLEARING, 200, "clearing pass after memory test");
   endtask
 
-  task automatic run_tile(input int tile, input bit memory, input bit radius = 1'b0);
+  task automatic arm_tile(input int tile, input bit radius);
     int base;
-    int width;
-    int height;
     logic [31:0] status;
-    logic [31:0] cycles;
     logic [191:0] xf;
     base = HEADER + TILE_RECORD * tile;
-    width = int'(tile_mem[1]);
-    height = int'(tile_mem[2]);
     xf = tile_xf(base);
     window_half = 8'h60;
     write_reg(WINDOW, 32'h60);
@@ -701,8 +696,23 @@ module carina_lrt_tb;
     write_reg(CTRL, FFT_ARM);
     read_reg(STATUS, status);
     if (!status[ST_FFT_BUSY]) fail($sformatf("tile %0d: FFT_BUSY low while capture is armed", tile));
-    send_frame(image_base_tile(int'(tile_mem[base + 3])), width, height, xf, 1'b1, 2, 0, int'(tile_mem[3]));
+  endtask
+
+  // frame end to the FFT_DONE interrupt of the last tile, core cycles
+  int fft_done_delay = 0;
+
+  task automatic run_tile(input int tile, input bit memory, input bit radius = 1'b0);
+    int base;
+    logic [31:0] status;
+    logic [31:0] cycles;
+    longint frame_end;
+    base = HEADER + TILE_RECORD * tile;
+    arm_tile(tile, radius);
+    send_frame(image_base_tile(int'(tile_mem[base + 3])), int'(tile_mem[1]), int'(tile_mem[2]), tile_xf(base),
+               1'b1, 2, 0, int'(tile_mem[3]));
+    frame_end = core_cycle;
     wait_irq(1'b1, 14000, "FFT done");
+    fft_done_delay = int'(core_cycle - frame_end);
     wait_status_clear(ST_FFT_BUSY, 400, "FFT_BUSY");
     read_reg(STATUS, status);
     if (status[ST_FFT_BUSY]) fail($sformatf("tile %0d: FFT_BUSY still set", tile));
@@ -848,6 +858,50 @@ module carina_lrt_tb;
                tile_mem[HEADER + TILE_RECORD * t + 19], tile_mem[HEADER + TILE_RECORD * t + 10],
                tile_mem[HEADER + TILE_RECORD * t + 11], tile_mem[HEADER + TILE_RECORD * t + 16]);
     end
+    radius_during_search();
+  endtask
+
+  // Tile 1 again, with PEAK_RADIUS set to tile 0's radius while the search runs. The write is timed
+  // from the previous run of the tile to land 750 cycles before FFT_DONE, near the middle of the search,
+  // so a search that took the new value part way through pairs (4, 0) with a harmonic. The result of
+  // either radius is accepted.
+  task automatic radius_during_search();
+    int base;
+    int taken;
+    logic [31:0] status;
+    logic [31:0] peaks [0:6];
+    base = HEADER + TILE_RECORD;
+    arm_tile(1, 1'b1);
+    send_frame(image_base_tile(int'(tile_mem[base + 3])), int'(tile_mem[1]), int'(tile_mem[2]), tile_xf(base),
+               1'b1, 2, 0, int'(tile_mem[3]));
+    fork
+      wait_irq(1'b1, 14000, "FFT done");
+      begin
+        core_wait(fft_done_delay - 750);
+        write_reg(PEAK_RADIUS, tile_mem[HEADER + 19]);
+      end
+    join
+    wait_status_clear(ST_FFT_BUSY, 400, "FFT_BUSY");
+    read_reg(STATUS, status);
+    for (int n = 0; n < 7; n++) read_reg(PEAK0 + 12'(4 * n), peaks[n]);
+
+    // results of tile 1 or of tile 0, not a mix
+    taken = -1;
+    for (int t = 1; t >= 0; t--) begin
+      bit same;
+      same = status[ST_SLIP] === tile_mem[HEADER + TILE_RECORD * t + 16][1];
+      for (int n = 0; n < 7; n++)
+        if (peaks[n] !== tile_mem[HEADER + TILE_RECORD * t + 10 + n]) same = 1'b0;
+      if (same && taken < 0) taken = t;
+    end
+    if (taken < 0)
+      fail($sformatf("PEAK_RADIUS written in the search: peaks %08h %08h, pairing %08h, for neither radius",
+                     peaks[0], peaks[1], peaks[6]));
+    else
+      $display("peaks: radius %0d written in the search, results for radius %0d", tile_mem[HEADER + 19],
+               tile_mem[HEADER + TILE_RECORD * taken + 19]);
+    write_reg(IRQ_STATUS, 32'hFF);
+    wait_irq(1'b0, 100, "IRQ_STATUS cleared");
   endtask
 
   task automatic test_reset_scan();
@@ -1027,6 +1081,47 @@ module carina_lrt_tb;
     if (word == 0) fail("no late fit counted");
     read_reg(IRQ_STATUS, word);
     if (!word[6]) fail($sformatf("IRQ_STATUS %08h without DISCARD", word));
+    stale_fit_without_apply(frames);
+  endtask
+
+  // A fit made stale by a committed frame start, with APPLY = 0, is neither staged nor counted. The
+  // probe frame's fit may have staged a result, so frame A also starts with a commit, which discards it.
+  task automatic stale_fit_without_apply(input int frames);
+    logic [191:0] xf;
+    logic [31:0] discards;
+    logic [31:0] word;
+    longint frame_end;
+    int width;
+    int base;
+    xf = probe_xf(frames);
+    width = int'(seq_mem[1]);
+    base = image_base(int'(rec(frames - 1, 0) & 32'hFFFF));
+    core_wait(fit_budget());
+    write_reg(CTRL, TRACK);
+    write_xf(SHADOW_A, xf);
+    write_reg(COMMIT, 32'h1);
+
+    // commit during frame A, applied by frame B in the scan of A
+    fork
+      send_frame(base, width, 32, xf, 1'b1, 100);
+      begin
+        core_wait(100);
+        write_reg(IRQ_STATUS, 32'hFF);
+        read_reg(DISCARD_COUNT, discards);
+        write_reg(COMMIT, 32'h1);
+      end
+    join
+    frame_end = frame_end_cycle[(frames_ended - 1) % 64];
+    send_frame(base, width, 4, xf, 1'b1, 2);
+    core_wait(int'(frame_end + fit_budget() + 100 - core_cycle));
+
+    check_reg(DISCARD_COUNT, discards, "DISCARD_COUNT after a stale fit with APPLY = 0");
+    read_reg(IRQ_STATUS, word);
+    if (!word[0] || word[6]) fail($sformatf("IRQ_STATUS %08h after a stale fit with APPLY = 0", word));
+    read_reg(STATUS, word);
+    if (!word[ST_FIT_OK] || word[ST_STAGED] || word[ST_COMMIT])
+      fail($sformatf("STATUS %08h after a stale fit with APPLY = 0", word));
+    check_xf(ACTIVE_A, xf, "active after the stale fit");
   endtask
 
   // Frame 1 is late and frame 2 starts 3 cycles after it, so the counts move on before the checks of

@@ -122,11 +122,14 @@ Open:
 - The crossing bound in shift mode was 8.333 ns, and revision B missed it by
   0.055 ns. It is one core period of the mode since commit 9574d0c, which was
   not rerun.
-- Four control mutants survive. Two (a constant in peak_search's candidate
-  reset and tile_fft's done flag held high) were worked through before and
-  have no port-visible effect within the specification. The other two (APPLY
-  in the discard of a stale result, and the start condition of the radius
-  latch) are new with the frozen RTL and have no test yet.
+- Four control mutants survived the mutants check of run 9. Two (a constant in
+  peak_search's candidate reset and tile_fft's done flag held high) were
+  worked through before and have no port-visible effect within the
+  specification. The other two (APPLY in the discard of a stale result, and
+  the start condition of the radius latch) now have directed steps in the
+  late_commit and peaks runs, each seen to fail on a copy of the RTL with that
+  mutation for SCAN_LANES 1 and 2. The sign-off's mutants check has not been
+  rerun with them.
 - Core-wide Metal5 straps are left out of the power grid because of PDN-0179
   beside the macro rows. Only the macro grids use Metal5.
 - The locked cells limit (62,000) is twice the statement of work's "about
