@@ -48,7 +48,8 @@ are listed here with it. There are none yet.
 ## Targets
 
 Figures come from run 9 (commit 0e15701 for the layouts, 2d2e58d for the
-RTL), its sign-off runs and `make test`, as named in each row.
+RTL), its sign-off runs and `make test` at commit 0004008 (testbench
+figures, coverage and mutants), as named in each row.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -68,8 +69,8 @@ RTL), its sign-off runs and `make test`, as named in each row.
 | reset domains | each asynchronous reset from its own domain | 273 registers checked, none reset from the other domain | `make reset-domains` |
 | layers | signals Metal2 to Metal5, grid on Metal5 and TopMetal1 | signals Metal2 to Metal5; grid on Metal1, TopMetal1 and Metal5 over the macros only | run 9, sign-off routing check |
 | static IR drop | 3% per rail | within limit on both rails (revision A) | sign-off ir, run 9 |
-| line and branch coverage | 90% | passes | sign-off coverage, run 9 |
-| mutants caught | 85% of 30, 70% of 20 in control | passes, with four control survivors | sign-off mutants, run 9 |
+| line and branch coverage | 90% | 99.5% and 99.1% | `make test` at 0004008 |
+| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | `make test` at 0004008 |
 
 ## What is closed and what is open
 
@@ -128,8 +129,8 @@ Open:
   specification. The other two (APPLY in the discard of a stale result, and
   the start condition of the radius latch) now have directed steps in the
   late_commit and peaks runs, each seen to fail on a copy of the RTL with that
-  mutation for SCAN_LANES 1 and 2. The sign-off's mutants check has not been
-  rerun with them.
+  mutation for SCAN_LANES 1 and 2, and `make test` at commit 0004008 no
+  longer lists them as survivors.
 - Core-wide Metal5 straps are left out of the power grid because of PDN-0179
   beside the macro rows. Only the macro grids use Metal5.
 - The locked cells limit (62,000) is twice the statement of work's "about
