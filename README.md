@@ -147,6 +147,9 @@ Open:
   for ever, because the bridge's core half then never sees the request drop.
 - The hand-off views are written but not compared with anything ([[rebuilt]]
   lists none).
+- Both whole sign-off runs were started with `--record`, and both were still
+  in the kit's extra DRC rules when this landed, so runs/signoff.csv is not
+  written yet and `make signoff` has not run end to end from a clean checkout.
 
 ## Building and testing
 
