@@ -611,7 +611,26 @@ module fit_solver #(
   logic               write_back;
 
   assign acc_q14 = 32'(acc >>> 14);
-  assign acc_magnitude = acc[PW-1] ? 52'(-acc) : 52'(acc);
+
+  // Magnitude of the accumulator without a carry chain: the two's complement of a negative value
+  // keeps each bit up to and including the lowest set bit and inverts every bit above it. The OR of
+  // the bits below each position is built as a parallel prefix of six OR levels. The negation as
+  // written before (-acc) was mapped to a 45-gate ripple and missed the 8.333 ns period at the slow
+  // corner by 0.595 ns in revision B (run 9, u_solver.acc to u_solver.numerator_magnitude).
+  logic [51:0] below_any [7];
+  always_comb begin
+    below_any[0] = {acc[50:0], 1'b0};
+    for (int level = 0; level < 6; level++) begin
+      for (int bit_index = 0; bit_index < 52; bit_index++) begin
+        if (bit_index >= (1 << level)) begin
+          below_any[level + 1][bit_index] = below_any[level][bit_index] | below_any[level][bit_index - (1 << level)];
+        end else begin
+          below_any[level + 1][bit_index] = below_any[level][bit_index];
+        end
+      end
+    end
+  end
+  assign acc_magnitude = acc[51:0] ^ ({52{acc[PW-1]}} & below_any[6]);
   assign acc_q20 = 32'(acc >>> 20);
   assign write_back = acc_valid && acc_op.last;
 
