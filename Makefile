@@ -33,10 +33,10 @@ endef
 
 # synthesis
 SYNTH_SETTINGS = DESIGN_NAME VERILOG_FILES VERILOG_TOP_PARAMS SYNTH_HDL_FRONTEND SYNTH_HIERARCHICAL \
-  ABC_AREA ABC_CLOCK_PERIOD_IN_PS ADDITIONAL_LEFS ADDITIONAL_TYP_LIBS
+  ABC_AREA ABC_CLOCK_PERIOD_IN_PS ADDITIONAL_LEFS ADDITIONAL_TYP_LIBS SYNTH_CANONICALIZE_TCL
 
 $(BUILD_DIR)/1_synth.hash: FORCE
-	$(call input_hash,$(VERILOG_FILES),$(SYNTH_SETTINGS))
+	$(call input_hash,$(VERILOG_FILES) $(SYNTH_CANONICALIZE_TCL),$(SYNTH_SETTINGS))
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.hash
 	@mkdir -p $(LOG_DIR)
@@ -49,7 +49,7 @@ synth: $(BUILD_DIR)/1_synth.v
 
 # OpenROAD stages
 COMMON_SCRIPTS = flow/scripts/load.tcl flow/constraints/carina_lrt.sdc
-LIBRARY_SETTINGS = TECH_LEF SC_LEF ADDITIONAL_LEFS CORNERS SLOW_LIB_FILES FAST_LIB_FILES
+LIBRARY_SETTINGS = TECH_LEF SC_LEF ADDITIONAL_LEFS CORNERS SLOW_LIB_FILES FAST_LIB_FILES RC_CAP_SCALE
 
 define openroad_stage
 	@mkdir -p $(LOG_DIR)
@@ -171,9 +171,12 @@ $(1)/8_route.odb: $(1)/8_route.hash
 	@mkdir -p $(1)/logs
 	$(2) $(TIMED) $(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(1)/logs/8_route.log
 
-$(1)/8_route.spef: $(1)/8_route.odb flow/scripts/extract.tcl
+$(1)/8_route_extract.hash: $(1)/8_route.odb FORCE
+	$$(call input_hash,$$< flow/scripts/extract.tcl $(COMMON_SCRIPTS),$(LIBRARY_SETTINGS))
+
+$(1)/8_route.spef: $(1)/8_route_extract.hash
 	@mkdir -p $(1)/logs
-	$(2) EXTRACT_ODB=$$< EXTRACT_STAGE=8_route $(TIMED) $(OPENROAD) flow/scripts/extract.tcl 2>&1 \
+	$(2) EXTRACT_ODB=$(1)/8_route.odb EXTRACT_STAGE=8_route $(TIMED) $(OPENROAD) flow/scripts/extract.tcl 2>&1 \
 	  | tee $(1)/logs/8_route_extract.log
 
 $(1)/9_eco.hash: $(1)/8_route.odb $(1)/8_route.spef FORCE
@@ -183,9 +186,12 @@ $(1)/final.odb: $(1)/9_eco.hash
 	@mkdir -p $(1)/logs
 	$(2) $(TIMED) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(1)/logs/9_eco.log
 
-$(1)/final.spef: $(1)/final.odb flow/scripts/extract.tcl
+$(1)/final_extract.hash: $(1)/final.odb FORCE
+	$$(call input_hash,$$< flow/scripts/extract.tcl $(COMMON_SCRIPTS),$(LIBRARY_SETTINGS))
+
+$(1)/final.spef: $(1)/final_extract.hash
 	@mkdir -p $(1)/logs
-	$(2) EXTRACT_ODB=$$< EXTRACT_STAGE=final $(TIMED) $(OPENROAD) flow/scripts/extract.tcl 2>&1 \
+	$(2) EXTRACT_ODB=$(1)/final.odb EXTRACT_STAGE=final $(TIMED) $(OPENROAD) flow/scripts/extract.tcl 2>&1 \
 	  | tee $(1)/logs/final_extract.log
 
 $(1)/final.gds: $(1)/final.odb
@@ -197,7 +203,7 @@ $(1)/final.gds: $(1)/final.odb
 	  -rd in_def=$(1)/final.def -rd in_files="$(GDS_FILES)" -rd seal_file= -rd out_file=$$@ \
 	  -rd tech_file=$(1)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(1)/logs/final_gds.log
 
-$(1)/handoff/$(DESIGN_NAME)_slow.lib: $(1)/final.spef flow/scripts/handoff.tcl
+$(1)/handoff/$(DESIGN_NAME)_slow.lib: $(1)/final.spef flow/scripts/handoff.tcl flow/scripts/load.tcl
 	@mkdir -p $(1)/logs
 	$(2) CORNERS=slow HANDOFF_CORNER=slow $(OPENROAD) flow/scripts/handoff.tcl 2>&1 | tee $(1)/logs/handoff_slow.log
 	$(2) CORNERS=fast HANDOFF_CORNER=fast $(OPENROAD) flow/scripts/handoff.tcl 2>&1 | tee $(1)/logs/handoff_fast.log
@@ -222,7 +228,8 @@ handoff-revb: build/carina_lrt_revb/handoff/$(DESIGN_NAME)_slow.lib
 # revision b
 .PHONY: scan-revb floorplan-revb pdn-revb placed-revb check-floorplan-revb check-pins-revb check-pins-revb-selftest
 REVB_DIR = build/carina_lrt_revb
-REVB_ENV = BUILD_DIR=$(REVB_DIR) REVISION=b REVA_PLACE_ODB=$(BUILD_DIR)/5_place.odb
+REVB_ENV = BUILD_DIR=$(REVB_DIR) REVISION=b REVA_PLACE_ODB=$(BUILD_DIR)/5_place.odb \
+  SCAN_ORDER_IN=$(BUILD_DIR)/5_place_scan_order.txt
 
 define revb_stage
 	@mkdir -p $(REVB_DIR)/logs
@@ -260,8 +267,13 @@ $(REVB_DIR)/4_pdn.odb: $(REVB_DIR)/4_pdn.hash
 
 pdn-revb: $(REVB_DIR)/4_pdn.odb
 
-$(REVB_DIR)/5_place.hash: $(REVB_DIR)/4_pdn.odb FORCE
-	$(call input_hash,$< flow/scripts/place.tcl flow/scripts/scan_stitch.tcl $(COMMON_SCRIPTS),$(PLACE_SETTINGS))
+# Revision B's chains follow revision A's order, which A's placement writes beside its database.
+$(BUILD_DIR)/5_place_scan_order.txt: $(BUILD_DIR)/5_place.odb
+	@test -s $@
+
+$(REVB_DIR)/5_place.hash: $(REVB_DIR)/4_pdn.odb $(BUILD_DIR)/5_place_scan_order.txt FORCE
+	$(call input_hash,$< $(BUILD_DIR)/5_place_scan_order.txt flow/scripts/place.tcl flow/scripts/scan_stitch.tcl \
+	  $(COMMON_SCRIPTS),$(PLACE_SETTINGS))
 
 $(REVB_DIR)/5_place.odb: $(REVB_DIR)/5_place.hash
 	$(call revb_stage,place)

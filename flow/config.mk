@@ -14,6 +14,9 @@ export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m
 export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 export CORNERS = slow fast
+# Sign-off's capacitance factor for each corner on extracted parasitics; the flow's estimates and
+# extractions take the same factors (flow/scripts/load.tcl).
+export RC_CAP_SCALE = slow 1.12 fast 0.88
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -21,6 +24,8 @@ export SYNTH_HIERARCHICAL = 0
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8333
 export REMOVE_ABC_BUFFERS = 1
+# keeps each site bank's own write-request registers (see the script)
+export SYNTH_CANONICALIZE_TCL = flow/scripts/synth_keep.tcl
 
 # scan
 export SCAN_CORE_CHAINS = 8
@@ -86,7 +91,9 @@ export DRT_END_ITERATION = 64
 export DRT_ANTENNA_ROUNDS = 3
 
 # eco
-export ECO_SETUP_MARGIN = 0.3
+# Timing here is read with sign-off's corner factors on the extracted parasitics, so the margin only
+# covers extraction after the ECO's own rerouting.
+export ECO_SETUP_MARGIN = 0.1
 
 # revision b
 # Expected utilization of the cut outline, with the same cell area as revision A.

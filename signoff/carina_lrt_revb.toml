@@ -70,7 +70,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis"
 
+# Revision A's placed database holds its netlist with the scan chains stitched. Revision B takes
+# the same synthesized netlist and stitches its chains in A's order (flow/scripts/scan_stitch.tcl).
 [frozen]
-start = "build/carina_lrt/1_synth.v"
+start = "build/carina_lrt/5_place.odb"
 keep = ["logic", "ports"]
-reason = "revision B reuses revision A's synthesized netlist without resynthesis"
+reason = "revision B reuses revision A's synthesized netlist without resynthesis, and revision A's scan chain order"
+
+# The kit's extra DRC rules run flat on one thread: on run 9's GDS of this die one of them had not
+# ended after two hours. A release leaves them out above 10,000 cells, and so does every run here.
+[decks]
+extra_rules = false

@@ -6,9 +6,7 @@ set ::clock_tree_built 1
 read_sdc flow/constraints/carina_lrt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner [stage_path 8_route.spef]
-}
+read_corner_spefs [stage_path 8_route.spef]
 
 proc report_slack {} {
   report_worst_slack -max -digits 3
@@ -39,9 +37,8 @@ set before [cell_places $block]
 # repair
 remove_fillers
 global_route -start_incremental
-# Sign-off's slow corner scales the extracted capacitance by 1.12, which took the front end's
-# frame-start fan-out from +0.189 ns here to -0.086 ns there. Setup is therefore repaired to a
-# margin, by sizing alone, so that every net keeps its extracted parasitics.
+# The parasitics read above carry sign-off's corner factors. Setup is repaired to a small margin by
+# sizing alone, so that every net keeps its extracted parasitics.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning -skip_buffer_removal
 

@@ -11,10 +11,9 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 write_spef [stage_path $stage.spef]
 
 # With two corners defined, timing straight after extraction read 0.8 ns better in setup and 0.2 ns
-# worse in hold than with the same file read for each corner, so the file is read back per corner.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner [stage_path $stage.spef]
-}
+# worse in hold than with the same file read for each corner, so the file is read back per corner,
+# scaled as sign-off scales it.
+read_corner_spefs [stage_path $stage.spef]
 
 # routed timing in functional mode
 set_case_analysis 0 [get_ports {scan_en test_mode}]

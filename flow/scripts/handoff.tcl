@@ -13,7 +13,7 @@ read_db [stage_path final.odb]
 set ::clock_tree_built 1
 read_sdc flow/constraints/carina_lrt.sdc
 set_propagated_clock [all_clocks]
-read_spef [stage_path final.spef]
+read_corner_spefs [stage_path final.spef]
 
 write_timing_model -library_name carina_lrt_$corner -cell_name $::env(DESIGN_NAME) \
   [file join $out $::env(DESIGN_NAME)_$corner.lib]

@@ -142,13 +142,53 @@ proc keep_stages_together {chain} {
   return $chain
 }
 
+# Revision B's netlist must stay revision A's, scan chains included, so B takes A's chain order
+# from SCAN_ORDER_IN (written by A's placement) instead of ordering its flops by its own placement.
+proc planned_chains {clock count} {
+  if {![info exists ::env(SCAN_ORDER_IN)] || $::env(SCAN_ORDER_IN) eq ""} {
+    set chains {}
+    foreach chain [serpentine_chains [dict get $::flops_of $clock] $count] {
+      lappend chains [keep_stages_together $chain]
+    }
+    return $chains
+  }
+  set chains {}
+  set in [open $::env(SCAN_ORDER_IN) r]
+  while {[gets $in line] >= 0} {
+    set names [lassign $line chain_clock]
+    if {$chain_clock ne $clock} {
+      continue
+    }
+    set chain {}
+    foreach name $names {
+      set inst [$::stitch_block findInst $name]
+      if {$inst eq "NULL" || ![dict exists $::clock_of $name] || [dict get $::clock_of $name] ne $clock} {
+        error "scan order names $name, which is not a scan flop on $clock here"
+      }
+      lappend chain $inst
+    }
+    lappend chains $chain
+  }
+  close $in
+  set ordered 0
+  foreach chain $chains {
+    incr ordered [llength $chain]
+  }
+  if {[llength $chains] != $count || $ordered != [llength [dict get $::flops_of $clock]]} {
+    error "scan order has [llength $chains] chains and $ordered flops on $clock, against $count chains and\
+      [llength [dict get $::flops_of $clock]] flops here"
+  }
+  return $chains
+}
+
 # stitch
 set chain_plan [list core_clk $::env(SCAN_CORE_CHAINS) hclk $::env(SCAN_HOST_CHAINS)]
 set report [open [report_path 5_place_scan_chains.rpt] w]
+set order [open [stage_path 5_place_scan_order.txt] w]
 set port_index 0
 foreach {clock count} $chain_plan {
-  foreach chain [serpentine_chains [dict get $flops_of $clock] $count] {
-    set chain [keep_stages_together $chain]
+  foreach chain [planned_chains $clock $count] {
+    puts $order [list $clock {*}[lmap inst $chain {$inst getName}]]
     set net [port_net "scan_in\[$port_index\]"]
     foreach inst $chain {
       [$inst findITerm SCD] connect $net
@@ -174,3 +214,4 @@ foreach {clock count} $chain_plan {
   }
 }
 close $report
+close $order
