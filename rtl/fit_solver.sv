@@ -616,8 +616,9 @@ module fit_solver #(
   // keeps each bit up to and including the lowest set bit and inverts every bit above it. The OR of
   // the bits below each position is built as a parallel prefix of six OR levels. The negation as
   // written before (-acc) was mapped to a 45-gate ripple and missed the 8.333 ns period at the slow
-  // corner by 0.595 ns in revision B (run 9, u_solver.acc to u_solver.numerator_magnitude).
-  logic [51:0] below_any [7];
+  // corner by 0.595 ns in revision B (run 9, u_solver.acc to u_solver.numerator_magnitude). The
+  // levels are kept as wires, because area mapping otherwise folds the prefix back into the ripple.
+  (* keep *) logic [51:0] below_any [7];
   always_comb begin
     below_any[0] = {acc[50:0], 1'b0};
     for (int level = 0; level < 6; level++) begin
