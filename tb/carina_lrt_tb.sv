@@ -1152,6 +1152,10 @@ module carina_lrt_tb;
     // dim sites, fitted without normalisation
     core_reset_pulse();
     run_sequence("dim_sites");
+
+    // intercepts ending in long zero runs
+    core_reset_pulse();
+    run_sequence("exact_fits");
   endtask
 
   task automatic test_registers();

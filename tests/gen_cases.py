@@ -78,6 +78,26 @@ def lattice_image(width, height, truth, amplitude, seed=1, radius=0.42, backgrou
     return image
 
 
+def site_image(width, height, pixels):
+    """pixels: {(i, j): [(column, row, value)]} inside the 4x4 pixel cell of site (i, j) at 4 pixels
+    a site, with site 14 starting at pixel 0 on both axes."""
+    image = [0] * (width * height)
+    for (i, j), cell in pixels.items():
+        for column, row, value in cell:
+            image[(4 * (j - 14) + row) * width + 4 * (i - 14) + column] = value
+    return image
+
+
+def intercept_numerators(sums):
+    """Numerators of the u and v offsets, for sums that need no normalisation."""
+    for name in model.SUM_NAMES:
+        limit = 1 << (15 if name[0] == "n" else 17)
+        assert -limit <= sums[name] < limit
+    n00, n01, n02, n11, n12, n22 = (sums[name] for name in model.SUM_NAMES[:6])
+    column = (n01 * n12 - n02 * n11, n01 * n02 - n00 * n12, n00 * n11 - n01 * n01)
+    return tuple(sum(a * sums[axis + str(k)] for k, a in enumerate(column)) for axis in ("bx", "by"))
+
+
 def pack_xf(xf):
     return [model.u32(w) for w in xf]
 
@@ -362,6 +382,29 @@ def main():
     sums = records[0]["fit"]["sums"]
     assert records[0]["fit"]["solver"] == "ok"
     assert all(abs(sums[name]) < 1 << (15 if name[0] == "n" else 17) for name in model.SUM_NAMES)
+
+    # a site every four pixels puts each lit pixel at dq -8, -4, 0 or 4, and without APPLY all four
+    # frames keep one transform. The intercept numerators come out at -2^45, -2^47, -2^27 and -2^9,
+    # negative with long runs of low zero bits, in accepted fits. -2^47 needs slopes close to the limit
+    # of 2, hence the four unequal sites; the dim lattices keep the determinant small enough for an
+    # error in a low numerator bit to reach the step.
+    exact_xf = (ONE // 4, 0, 0, ONE // 4, 14 * ONE - ONE // 2 + (1 << 12),
+                14 * ONE - ONE // 2 + (1 << 12))
+    corners = [(17, 17), (17, 15), (15, 17), (15, 15)]
+    steep_sites = site_image(16, 16, {(17, 17): [(2, 2, 9856)],
+                                      (17, 15): [(0, 2, 5120), (1, 2, 3072)],
+                                      (15, 17): [(0, 2, 5120), (1, 2, 3072)],
+                                      (15, 15): [(0, 2, 384), (1, 2, 5376)]})
+    exact_images = [site_image(16, 16, {site: [(0, 0, 4096)] for site in corners}), steep_sites,
+                    site_image(16, 16, {site: [(0, 0, 64)] for site in corners}),
+                    site_image(16, 16, {site: [(0, 0, 1)] for site in corners})]
+    records = sequence_file("exact_fits", [0, 1, 2, 3], 16, 16, exact_images, exact_xf,
+                            window=0xFF, threshold=1, ctrl=1)
+    show("exact_fits", records)
+    numerators = [intercept_numerators(record["fit"]["sums"]) for record in records]
+    assert numerators == [(-(1 << 45), -(1 << 45)), (-(1 << 47), 0), (-(1 << 27), -(1 << 27)),
+                          (-(1 << 9), -(1 << 9))]
+    assert all(record["fit"]["solver"] == "ok" for record in records)
 
     # plain frames for the reset runs
     plain = lattice_image(64, 32, lattice(8.0, 3.0, 12.2, 13.9), 1000, seed=6)
