@@ -38,9 +38,11 @@ set before [cell_places $block]
 remove_fillers
 global_route -start_incremental
 # The parasitics read above carry sign-off's corner factors. Setup is repaired to a small margin by
-# sizing alone, so that every net keeps its extracted parasitics.
+# sizing alone, so that every net keeps its extracted parasitics. Pins are not swapped, because on
+# revision B of run 10 the swaps in a ripple carry read -0.020 ns here and -0.275 ns once rerouted.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning -skip_buffer_removal
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+  -skip_pin_swap
 
 # Hold is repaired only where it misses, with no margin and no electrical repair, because nets that a
 # repair creates have no parasitics here and fall back to wire-load models. The first ECO, with a
