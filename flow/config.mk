@@ -82,6 +82,9 @@ export GRT_ADJUST_METAL3 = 0.5
 export GRT_ADJUST_UPPER = 0.15
 # Repair at global route sizes gates only, because new buffers there cost another routing round.
 export GRT_SETUP_MARGIN = 0.05
+# Setup repair with buffers after the sizing, in revision B only (flow/scripts/grt.tcl).
+export GRT_SETUP_BUFFERING = 0
+export REVB_GRT_SETUP_BUFFERING = 1
 export GRT_ANTENNA_ITERATIONS = 5
 export GRT_ANTENNA_MARGIN = 10
 

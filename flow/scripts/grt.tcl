@@ -126,6 +126,16 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_buffering
+# Buffering here needs its own incremental route. Revision B, at 52.6%, gained it: run 10's repair
+# by sizing left -0.756 ns and -45 ns of TNS on wire-heavy paths, and with buffers -0.182 and -0.585.
+if {$::env(GRT_SETUP_BUFFERING)} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  report_slack
+}
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 global_route -start_incremental
