@@ -8,12 +8,12 @@ carina_lrt,core_area_um2,4.08351e+06
 carina_lrt,die_area_um2,4.17759e+06
 carina_lrt,excepted_endpoints,1686
 carina_lrt,exceptions,8
-carina_lrt,hold_slack_ns,0.004379
+carina_lrt,hold_slack_ns,0.004383
 carina_lrt,max_delays_ns,48.333
 carina_lrt,period_ns,8.333
 carina_lrt,power_mw,71.9577
-carina_lrt,setup_slack_ns,0.041421
+carina_lrt,setup_slack_ns,0.058299
 carina_lrt,synth_cells,148049
 carina_lrt,tag_latency_spread,0
 carina_lrt,timed_endpoints,44533
-carina_lrt,wire_length_um,4.94167e+06
+carina_lrt,wire_length_um,4.94166e+06
