@@ -538,7 +538,7 @@ The FFT banks first faced each other across an 80 um channel in the east column.
 Revision B
 ~~~~~~~~~~
 
-The frame-buffer controller takes a strip along the south edge a tenth of revision A's core height, rounded to 38 rows, 143.64 um. Revision B's core is 2,857.92 x 1,285.20 um and its die 2,878.08 x 1,307.88 um. The north row and the tile buffer keep their distance from the north edge, so in core coordinates the north row sits at y = 1,065.43 um and the tile buffer at y = 1,093.86 um. The south row and the FFT banks move north with the edge and keep their core coordinates. The width stays, and the north, west and east pins keep their distance from the north corners. The south pins follow the new edge. Utilization becomes 1,490,000 / (3,673,000 - 841,760) = 52.6%, which is below 55% because the macro area does not shrink with the core. The netlist is revision A's synthesized netlist, unchanged.
+The frame-buffer controller takes a strip along the south edge a tenth of revision A's core height, rounded to 38 rows, 143.64 um. Revision B's core is 2,857.92 x 1,285.20 um and its die 2,878.08 x 1,307.88 um. The north row and the tile buffer keep their distance from the north edge, so in core coordinates the north row sits at y = 1,065.43 um and the tile buffer at y = 1,093.86 um. The south row and the FFT banks move north with the edge and keep their core coordinates. The width stays, and the north, west and east pins keep their distance from the north corners. The south pins follow the new edge. Utilization becomes 1,490,000 / (3,673,000 - 841,760) = 52.6%, which is below 55% because the macro area does not shrink with the core. The netlist is revision A's synthesized netlist, unchanged, and its scan chains are stitched in revision A's order, so that the two netlists differ only in sizes and buffers.
 
 Pins
 ~~~~
@@ -597,8 +597,10 @@ Setup uncertainty is 250 ps and hold uncertainty 50 ps. Timing is met at the slo
    * - ahb_* and irq
      - 20 - 10 - 0.25 = 9.75 ns each way
    * - fit_solver
-     - pipelined multiplier, one quotient bit a cycle in the divider
+     - pipelined multiplier, one quotient bit a cycle in the divider, and the accumulator's magnitude through a six-level prefix OR instead of a 52-bit negation
    * - SRAM input hold
      - up to about 1 ns, met by the early macro clock
 
 Multicycle paths are not used. Any that remains within one clock has a proof or a testbench assertion beside it.
+
+Extracted capacitance is scaled by 1.12 at the slow corner and by 0.88 at the fast corner, and the flow's estimates at placement, clock tree and global route carry the same factors. The tree stage repairs setup to a 0.15 ns margin and hold to 0.03 ns. Global route reads about 0.6 ns pessimistic against the routed and extracted layout, so it repairs to 0.05 ns by sizing, and revision B also by buffering. The ECO on the routed database sizes to a 0.1 ns margin.

@@ -109,6 +109,24 @@ uncertainty. Area is placed standard-cell area without the macros.
      - 0
      - 0 (router), deck not finished
      - 1,489,902 (52.6%)
+   * - :doc:`r10_corner_factors`, revision A
+     - 3650acd (RTL e4ad2f8)
+     - GDS, sign-off
+     - +0.058 (sign-off)
+     - 0
+     - met
+     - 0
+     - 0 (router), 0 in the kit's main deck
+     - 1,506,997 (46.5%)
+   * - :doc:`r10_corner_factors`, revision B, run 11
+     - 4492939 (RTL e4ad2f8)
+     - GDS, sign-off
+     - +0.072 (sign-off)
+     - 0
+     - met
+     - 0
+     - 0 (router), 0 in the kit's main deck
+     - 1,513,700 (53.5%)
 
 Hold in runs 2, 3, 4 and 6 is reported before the clock tree and before any
 hold repair, so its negative figures are expected at that stage. The DRC count is the

@@ -13,64 +13,76 @@ project's own OpenROAD stages to GDS, in two revisions from one netlist.
 
 ![Revision A, routed](runs/carina_lrt_final.png)
 
-Revision A after routing (run 9): the four site-bank macros in rows along the
+Revision A after routing (run 10): the four site-bank macros in rows along the
 north and south edges with their pins facing the middle band, the tile buffer
 at the north-east corner and the two FFT banks side by side at the east end of
 the south row, facing north.
 
 ## Status
 
-The design is not signed off. Both levels went from the frozen RTL to GDS in
-run 9, and `signoff run` was made on each in both modes (func and shift) at
-the slow, typical and fast corners. Neither run gives SIGNOFF PASS. Every miss
-stands in signoff/pending with its figure, and the layouts, their GDS and the
-hand-off views are the best ones made so far.
+Revision A is signed off. Run 10's layout (commit 3650acd for the ECO, RTL of
+e4ad2f8) gives SIGNOFF PASS in `signoff run signoff/carina_lrt.toml`, in func
+and shift at the slow, typical and fast corners, with setup +0.058 ns and hold
++0.004 ns. Its figures are in runs/signoff.csv.
 
-Revision A misses setup at the slow corner by 0.086 ns on two endpoints (the
-front end's frame-start fan-out), because sign-off scales the extracted
-capacitance by 1.12 for that corner and the flow repairs on nominal parasitics.
-Its other timing, electrical, placement, routing, antenna, grid, macro, power,
-IR-drop, LVS, equivalence, RTL, gate-level and crossing checks pass.
-The kit's main DRC rules (front end, back end and wells) left no marker in its GDS. The extra rules were still running when this landed, so drc has no verdict yet. Revision B misses setup by 0.595 ns on 128 endpoints, a memory data
-input's slew by 2%, and the frozen-logic comparison, because its scan chains
-are stitched again by its own placement. Its DRC had not finished either, and its other checks pass as far as they ran (design, size, structure, placement, antenna, crossings, grid, coverage, parasitics, corners, power, sdc and exceptions).
+Revision B (run 11, commit 4492939, global route onwards rebuilt with setup
+buffering) is not signed off. Its whole sign-off run meets setup and hold in
+both modes at every corner (setup +0.072 ns), passes frozen logic and ports
+against revision A, DRC, LVS, IR drop and every other check, and fails only
+electrical: five output pins over 300 fF and two pins over the 2.507 ns slew
+limit at the slow corner. Those two items are in signoff/pending. The run's
+verdict was SIGNOFF FAIL, because three pending rows (setup in func and shift,
+frozen logic) no longer had anything failing under them; they are removed.
 
-The sign-off runs were made from a worktree outside the project folder, so
-their lock check had nothing to compare and printed N/A. `make test` from the
-project folder runs the lock check and passes it.
+The kit's extra DRC rules are not run (decks.extra_rules = false in both
+configurations, as the release does above 10,000 cells). On run 9's GDS one
+of them ran single-threaded for over two hours without ending. `make signoff`
+has not yet been run end to end from a clean checkout; each level was built
+stage by stage in the project folder from committed files, and a rerun of
+revision A's global route after a change of grt.tcl gave a byte-identical
+database, so its later stages were not rebuilt.
 
 ## RTL freeze
 
-The RTL is frozen at commit 2d2e58d. Both levels of run 9 were built from it.
-Later RTL changes need a reason from a report, a review or a failing test, and
-are listed here with it. There are none yet.
+The RTL was frozen at commit 2d2e58d, and both levels of run 9 were built
+from it. Later RTL changes need a reason from a report, a review or a failing
+test, and are listed here with it.
+
+| commit | change | reason |
+|---|---|---|
+| e4b060c, e4ad2f8 | the solver's accumulator magnitude is the accumulator XOR a six-level prefix OR of the bits below, with the levels kept as wires; the function is unchanged (yosys sat proves it equal to the old `-acc` form) | run 9's sign-off of revision B: setup -0.595 ns on u_solver.acc to numerator_magnitude, a 45-gate ripple for the negation |
+
+Synthesis also keeps each site bank's own write-request registers
+(flow/scripts/synth_keep.tcl), which flat synthesis had merged into bank 1's,
+so that bank 0's SRAM data came from the far bank (run 9, revision B, -0.56 ns).
+That is a synthesis setting, not an RTL change.
 
 ## Targets
 
-Figures come from run 9 (commit 0e15701 for the layouts, 2d2e58d for the
-RTL), its sign-off runs and `make test` at commit 0004008 (testbench
-figures, coverage and mutants), as named in each row.
+Figures come from run 10 (revision A) and run 11 (revision B), their sign-off
+runs, and the project's own checks on those layouts, as named in each row.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 120 MHz at slow, 5% OCV, 250 ps uncertainty | A: -0.086 ns on 2 endpoints; B: -0.595 ns on 128 | sign-off, run 9 |
-| hclk and shift mode | 50 MHz; 25 MHz in shift | A met; B -0.055 ns in shift on a crossing bound, changed in the SDC since | sign-off, run 9 |
-| hold at slow and fast | no violation | met on both levels | sign-off, run 9 |
+| core clock | 120 MHz at slow, 5% OCV, 250 ps uncertainty | A: +0.058 ns; B: +0.072 ns | sign-off, runs 10 and 11 |
+| hclk and shift mode | 50 MHz; 25 MHz in shift | met on both levels | sign-off, runs 10 and 11 |
+| hold at slow and fast | no violation | met on both levels (A: +0.004 ns at fast) | sign-off, runs 10 and 11 |
 | tagged pixels per input cycle | at least 4.0 | 4.0 | bench, workload run |
 | pixel to tag latency | at most 5 cycles, fixed | 5 in every run | bench |
 | fit time, SCAN_LANES = 1 | at most 1,340 cycles (plan) | 1,283 cycles | bench, `make fit-time` |
 | FFT time per tile | about 11,000 cycles | 10,797 cycles | bench |
-| size | about 31,000 cells (statement of work), 62,000 (locked) | within 1.5 times the locked figure | sign-off size check, run 9 |
-| outline A | about 2:1, 46% utilization | die 2,878.08 x 1,451.52 um (1.98), 45.9% routed | `make check-final`, run 9 |
-| outline B | a tenth of A's height removed from the south, about 55% | die 2,878.08 x 1,307.88 um (strip of 38 rows, 143.64 um), 52.6% routed | `make check-final-revb`, run 9 |
-| pins | west and east in the northern window, AHB and irq north, scan south; B keeps A's positions | all 291 ports in their windows on both levels; B's north, west and east pins at A's distances from the north edge, south pins on B's south edge | `make check-final check-final-revb`, run 9 |
-| scan | nine chains, eight on core_clk and one on hclk, balanced | 8 chains of 1,250 or 1,251 and 1 of 101 on each level, each shifted through in simulation of the finished netlist | `make scan-sim-final scan-sim-final-revb`, run 9 |
+| size | about 31,000 cells (statement of work), 62,000 (locked) | 73,874 logic cells and 148,049 with buffers in synthesis; passes the size check | sign-off size check, run 10 |
+| outline A | about 2:1, 46% utilization | die 2,878.08 x 1,451.52 um (1.98), 46.5% routed | `make check-final`, run 10 |
+| outline B | a tenth of A's height removed from the south, about 55% | die 2,878.08 x 1,307.88 um (strip of 38 rows, 143.64 um), 53.5% routed | `make check-final-revb`, run 11 |
+| pins | west and east in the northern window, AHB and irq north, scan south; B keeps A's positions | all ports in their windows on both levels; B's north, west and east pins at A's distances from the north edge, south pins on B's south edge | `make check-final check-final-revb` |
+| scan | nine chains, eight on core_clk and one on hclk, balanced | 8 chains of 1,258 or 1,259 and 1 of 101 on each level, in the same order on both, each shifted through in simulation of the finished netlist | `make scan-sim-final scan-sim-final-revb` |
 | reset | no control output unknown after reset | met in the four-state simulation | `make reset-sim` |
-| reset domains | each asynchronous reset from its own domain | 273 registers checked, none reset from the other domain | `make reset-domains` |
-| layers | signals Metal2 to Metal5, grid on Metal5 and TopMetal1 | signals Metal2 to Metal5; grid on Metal1, TopMetal1 and Metal5 over the macros only | run 9, sign-off routing check |
-| static IR drop | 3% per rail | within limit on both rails (revision A) | sign-off ir, run 9 |
-| line and branch coverage | 90% | 99.5% and 99.1% | `make test` at 0004008 |
-| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | `make test` at 0004008 |
+| reset domains | each asynchronous reset from its own domain | 274 registers checked, none reset from the other domain | `make reset-domains` |
+| layers | signals Metal2 to Metal5, grid on Metal5 and TopMetal1 | signals Metal2 to Metal5; grid on Metal1, TopMetal1 and Metal5 over the macros only | sign-off routing check |
+| static IR drop | 3% per rail | A: 0.057% (VSS), 0.047% (VDD); within limit on B | sign-off ir |
+| power on the workload | reported | A: 71.96 mW at typical | sign-off power, run 10 |
+| line and branch coverage | 90% | 99.5% and 99.1% | sign-off coverage, run 10 |
+| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | sign-off mutants, run 10 |
 
 ## What is closed and what is open
 
@@ -84,7 +96,8 @@ Closed:
   blanking shorter than the scan needs.
 - Reference model, case generator and the self-checking testbench with twelve
   runs, all passing on the RTL for SCAN_LANES 1 and 2.
-- RTL frozen at 2d2e58d.
+- RTL frozen at 2d2e58d, with the solver change listed under RTL freeze.
+- Revision A signed off (run 10).
 - Flow from synthesis to GDS for both levels: scan, floorplan (FFT banks side
   by side in the south row since run 8), power grid, placement with port
   buffers, clock tree, global route with repair, detailed route with fill and
@@ -98,31 +111,17 @@ Closed:
   check of the RTL and the fit time.
 
 Open:
-- Revision A misses setup by 0.086 ns (2 endpoints) at sign-off's slow corner,
-  whose extracted capacitance is 1.12 times the flow's. The ECO was tried
-  with a 0.3 ns margin by sizing alone on a copy of the routed database: it
-  reached -0.073 ns on 7 endpoints (TNS -0.295 ns against -0.139), so the
-  signed layout keeps the ECO that changed nothing. The path needs buffering of
-  u_front.s1_frame_start's fan-out before routing, or repair on parasitics
-  scaled as sign-off scales them.
-- Revision B misses setup by 0.595 ns on 128 endpoints (the solver's wide
-  adders), 0.220 ns already on nominal parasitics. At 52.6% it has 6.7 points
-  more utilization than A over the same logic, and its tree stage already
-  missed by 0.084 ns. Its flow needs the same margin work as A's and more.
-- Revision B's frozen-logic comparison with revision A's synthesized netlist
-  finds 10,085 changes, because every flop became a scan flop and B's chains
-  are stitched by its own placement. Stitching B in revision A's chain order
-  would leave only the scan flops' swap. Equivalence with the synthesized
-  netlist in functional mode passes.
-- Revision B's memory data input u_bank0.u_ram_hi B_DIN[22] has 0.608 ns of
-  slew against 0.595 ns at the slow corner.
-- The crossings check of revision A's whole run failed because the qualified
-  entries named the bridge's registers by their RTL names. With the netlist's
-  names (commit 3d24186) `signoff run --only crossings` passes on the same
-  layout. The whole run was not repeated.
-- The crossing bound in shift mode was 8.333 ns, and revision B missed it by
-  0.055 ns. It is one core period of the mode since commit 9574d0c, which was
-  not rerun.
+- Revision B's electrical check: at the slow corner u_cdc.h_rdata[8] drives
+  337.9 fF and u_merge.m1_pixel[48] 326.6 fF against 300 fF (five pins in
+  all), and g_lane[1].u_lane.dq_u[4]/D sees 2.615 ns of slew against
+  2.507 ns. The routed ECO sizes for setup only and repairs no slew or
+  capacitance. An electrical repair in the ECO, with revision A's ECO and
+  sign-off rerun, is the next step.
+- `make signoff` from a clean checkout has not run end to end.
+- The kit's extra DRC rules are not run on either level (see Status).
+- Revision B's own checks were run on the run 11 layout (utilization 53.5%,
+  pins against revision A, scan shift through all nine chains); its layout
+  picture is in runs/.
 - Four control mutants survived the mutants check of run 9. Two (a constant in
   peak_search's candidate reset and tile_fft's done flag held high) were
   worked through before and have no port-visible effect within the
@@ -147,9 +146,6 @@ Open:
   for ever, because the bridge's core half then never sees the request drop.
 - The hand-off views are written but not compared with anything ([[rebuilt]]
   lists none).
-- Both whole sign-off runs were started with `--record`, and both were still
-  in the kit's extra DRC rules when this landed, so runs/signoff.csv is not
-  written yet and `make signoff` has not run end to end from a clean checkout.
 
 ## Building and testing
 
