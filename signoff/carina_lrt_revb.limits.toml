@@ -76,3 +76,8 @@ max = 5
 figure = "tag_latency_spread"
 value = "bench_max_tag_latency_cycles - bench_min_tag_latency_cycles"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+min = 3660000
+max = 3850000
