@@ -78,7 +78,7 @@ $(BUILD_DIR)/3_floorplan.odb: $(BUILD_DIR)/3_floorplan.hash
 
 floorplan: $(BUILD_DIR)/3_floorplan.odb
 
-PDN_SETTINGS = PDN_M5_WIDTH PDN_M5_PITCH PDN_M5_OFFSET PDN_TM1_WIDTH PDN_TM1_PITCH PDN_TM1_OFFSET
+PDN_SETTINGS = PDN_M4_WIDTH PDN_CORE_M5_WIDTH PDN_CORE_M5_PITCH PDN_CORE_M5_OFFSET PDN_M5_WIDTH PDN_M5_PITCH PDN_M5_OFFSET PDN_TM1_WIDTH PDN_TM1_PITCH PDN_TM1_OFFSET
 
 $(BUILD_DIR)/4_pdn.hash: $(BUILD_DIR)/3_floorplan.odb FORCE
 	$(call input_hash,$< flow/scripts/pdn.tcl $(COMMON_SCRIPTS),$(PDN_SETTINGS))
@@ -142,11 +142,11 @@ CTS_SETTINGS = $(LIBRARY_SETTINGS) DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_
   CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUF_LIST CTS_MACRO_LEAD_NS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
   SLEW_MARGIN_PCT CAP_MARGIN_PCT
 GRT_SETTINGS = $(LIBRARY_SETTINGS) DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUST_METAL2 \
-  GRT_ADJUST_METAL3 GRT_ADJUST_UPPER GRT_SETUP_MARGIN GRT_SETUP_BUFFERING REVB_GRT_SETUP_BUFFERING HOLD_SLACK_MARGIN GRT_ANTENNA_ITERATIONS GRT_ANTENNA_MARGIN \
+  GRT_ADJUST_METAL3 GRT_ADJUST_UPPER GRT_SETUP_MARGIN GRT_SETUP_BUFFERING HOLD_SLACK_MARGIN GRT_ANTENNA_ITERATIONS GRT_ANTENNA_MARGIN \
   SLEW_MARGIN_PCT CAP_MARGIN_PCT
 ROUTE_SETTINGS = $(LIBRARY_SETTINGS) DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS \
   DRT_END_ITERATION DRT_ANTENNA_ROUNDS GRT_ANTENNA_MARGIN
-ECO_SETTINGS = $(ROUTE_SETTINGS) ECO_SETUP_MARGIN
+ECO_SETTINGS = $(ROUTE_SETTINGS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ELECTRICAL_MARGIN_PCT
 GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 
 define back_end
@@ -210,7 +210,7 @@ $(1)/handoff/$(DESIGN_NAME)_slow.lib: $(1)/final.spef flow/scripts/handoff.tcl f
 endef
 
 $(eval $(call back_end,$(BUILD_DIR),))
-$(eval $(call back_end,build/carina_lrt_revb,BUILD_DIR=build/carina_lrt_revb REVISION=b GRT_SETUP_BUFFERING=$(REVB_GRT_SETUP_BUFFERING)))
+$(eval $(call back_end,build/carina_lrt_revb,BUILD_DIR=build/carina_lrt_revb REVISION=b))
 
 cts: $(BUILD_DIR)/6_cts.odb
 grt: $(BUILD_DIR)/7_grt.odb
@@ -344,13 +344,19 @@ OWN_CHECKS = check-final check-final-revb scan-sim-final scan-sim-final-revb sca
 
 # Every level is built to GDS and signed off, and every check runs even when an earlier one fails,
 # so that one run lists all misses.
+# The testbench run and the project's own checks go alongside the two recorded runs, which share
+# runs/signoff.csv and so run one after the other.
 signoff: gds gds-revb handoff handoff-revb
-	@status=0; \
-	signoff run signoff/carina_lrt.toml -j $(SIGNOFF_JOBS) --out build/signoff/carina_lrt || status=1; \
-	signoff run signoff/carina_lrt_revb.toml -j $(SIGNOFF_JOBS) --out build/signoff/carina_lrt_revb || status=1; \
-	signoff run signoff/carina_lrt.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
-	  --out build/signoff/test || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "MISS $$check"; status=1; }; done; \
+	@mkdir -p build/signoff; status=0; \
+	( signoff run signoff/carina_lrt.toml --only lock,design,bench,coverage,mutants -j 4 \
+	  --out build/signoff/test > build/signoff/test.log 2>&1 || echo "MISS signoff test"; \
+	  for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || echo "MISS $$check"; done \
+	  ) > build/signoff/own_checks.log 2>&1 & side=$$!; \
+	signoff run signoff/carina_lrt.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/carina_lrt || status=1; \
+	signoff run signoff/carina_lrt_revb.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/carina_lrt_revb \
+	  || status=1; \
+	wait $$side; tail -n 1 build/signoff/test.log; grep '^MISS ' build/signoff/own_checks.log; \
+	! grep -q '^MISS ' build/signoff/own_checks.log || status=1; \
 	exit $$status
 
 # layout pictures of the finished levels

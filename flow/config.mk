@@ -44,6 +44,12 @@ export NORTH_PIN_WINDOW_UM = 830
 export REVB_CUT_FRACTION = 0.1
 
 # power grid
+# Core straps on Metal5 in pairs every 75.6 um, over Metal4 straps under each TopMetal1 strap.
+# The memories keep their own Metal5 straps at half that pitch.
+export PDN_M4_WIDTH = 4.0
+export PDN_CORE_M5_WIDTH = 2.0
+export PDN_CORE_M5_PITCH = 75.6
+export PDN_CORE_M5_OFFSET = 8.45
 export PDN_M5_WIDTH = 2.0
 export PDN_M5_PITCH = 37.8
 export PDN_M5_OFFSET = 10.0
@@ -82,9 +88,9 @@ export GRT_ADJUST_METAL3 = 0.5
 export GRT_ADJUST_UPPER = 0.15
 # Repair at global route sizes gates only, because new buffers there cost another routing round.
 export GRT_SETUP_MARGIN = 0.05
-# Setup repair with buffers after the sizing, in revision B only (flow/scripts/grt.tcl).
-export GRT_SETUP_BUFFERING = 0
-export REVB_GRT_SETUP_BUFFERING = 1
+# Setup repair with buffers after the sizing (flow/scripts/grt.tcl). Revision A takes it too since
+# the core Metal5 straps, which left it at -0.731 ns after sizing alone at global route.
+export GRT_SETUP_BUFFERING = 1
 export GRT_ANTENNA_ITERATIONS = 5
 export GRT_ANTENNA_MARGIN = 10
 
@@ -97,6 +103,8 @@ export DRT_ANTENNA_ROUNDS = 3
 # Timing here is read with sign-off's corner factors on the extracted parasitics, so the margin only
 # covers extraction after the ECO's own rerouting.
 export ECO_SETUP_MARGIN = 0.1
+export ECO_HOLD_MARGIN = 0.05
+export ECO_ELECTRICAL_MARGIN_PCT = 10
 
 # revision b
 # Expected utilization of the cut outline, with the same cell area as revision A.
