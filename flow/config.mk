@@ -105,6 +105,7 @@ export DRT_ANTENNA_ROUNDS = 3
 export ECO_SETUP_MARGIN = 0.1
 export ECO_HOLD_MARGIN = 0.05
 export ECO_ELECTRICAL_MARGIN_PCT = 10
+export ECO_BUFFER_CELL = sg13g2_buf_4
 
 # revision b
 # Expected utilization of the cut outline, with the same cell area as revision A.

@@ -70,7 +70,7 @@ proc electrical_near_misses {margin_pct checks} {
   return [lsort -unique $pins]
 }
 
-proc driver_of {block pin_name} {
+proc driving_pin {block pin_name} {
   set split [string last / $pin_name]
   set name [string range $pin_name 0 [expr {$split - 1}]]
   set inst [$block findInst $name]
@@ -84,7 +84,7 @@ proc driver_of {block pin_name} {
   set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
   foreach pin [$net getITerms] {
     if {[$pin isOutputSignal]} {
-      return [$pin getInst]
+      return $pin
     }
   }
   return ""
@@ -117,9 +117,9 @@ set sized 0
 for {set round 0} {$round < 3} {incr round} {
   set drivers [dict create]
   foreach pin [electrical_near_misses $::env(ECO_ELECTRICAL_MARGIN_PCT) {slew capacitance}] {
-    set inst [driver_of $block $pin]
-    if {$inst ne "" && ![[$inst getMaster] isBlock]} {
-      dict set drivers [$inst getName] $inst
+    set driver [driving_pin $block $pin]
+    if {$driver ne "" && ![[[$driver getInst] getMaster] isBlock]} {
+      dict set drivers [[$driver getInst] getName] [$driver getInst]
     }
   }
   puts "electrical round $round: [dict size $drivers] drivers within $::env(ECO_ELECTRICAL_MARGIN_PCT)% of a limit"
@@ -133,6 +133,39 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 puts "electrical repair: $sized drivers sized up"
+
+# A memory output can't be sized, so a net that it drives near its limit gets a buffer at the pin,
+# and setup is sized again behind it.
+set buffer_master [[ord::get_db] findMaster $::env(ECO_BUFFER_CELL)]
+set buffered 0
+foreach pin [electrical_near_misses $::env(ECO_ELECTRICAL_MARGIN_PCT) {slew capacitance}] {
+  set driver [driving_pin $block $pin]
+  if {$driver eq "" || ![[[$driver getInst] getMaster] isBlock]} {
+    continue
+  }
+  set net [$driver getNet]
+  if {[$net getSigType] ne "SIGNAL" || [string match eco_memory_net_* [$net getName]]} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $buffer_master eco_memory_buffer_$buffered]
+  set pin_net [odb::dbNet_create $block eco_memory_net_$buffered]
+  $driver disconnect
+  $driver connect $pin_net
+  [$buffer findITerm A] connect $pin_net
+  [$buffer findITerm X] connect $net
+  set box [$driver getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  puts "electrical repair: [$net getName] buffered at [[$driver getInst] getName]"
+  incr buffered
+}
+if {$buffered > 0} {
+  detailed_placement
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -skip_pin_swap
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_path 9_eco_electrical_after.rpt]
 
 # hold repair
