@@ -203,10 +203,6 @@ $(1)/final.gds: $(1)/final.odb
 	  -rd in_def=$(1)/final.def -rd in_files="$(GDS_FILES)" -rd seal_file= -rd out_file=$$@ \
 	  -rd tech_file=$(1)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(1)/logs/final_gds.log
 
-$(1)/handoff/$(DESIGN_NAME)_slow.lib: $(1)/final.spef flow/scripts/handoff.tcl flow/scripts/load.tcl
-	@mkdir -p $(1)/logs
-	$(2) CORNERS=slow HANDOFF_CORNER=slow $(OPENROAD) flow/scripts/handoff.tcl 2>&1 | tee $(1)/logs/handoff_slow.log
-	$(2) CORNERS=fast HANDOFF_CORNER=fast $(OPENROAD) flow/scripts/handoff.tcl 2>&1 | tee $(1)/logs/handoff_fast.log
 endef
 
 $(eval $(call back_end,$(BUILD_DIR),))
@@ -222,8 +218,6 @@ grt-revb: build/carina_lrt_revb/7_grt.odb
 route-revb: build/carina_lrt_revb/8_route.spef
 final-revb: build/carina_lrt_revb/final.spef
 gds-revb: build/carina_lrt_revb/final.gds
-handoff: $(BUILD_DIR)/handoff/$(DESIGN_NAME)_slow.lib
-handoff-revb: build/carina_lrt_revb/handoff/$(DESIGN_NAME)_slow.lib
 
 # revision b
 .PHONY: scan-revb floorplan-revb pdn-revb placed-revb check-floorplan-revb check-pins-revb check-pins-revb-selftest
@@ -283,11 +277,14 @@ placed-revb: $(REVB_DIR)/5_place.odb
 check-floorplan-revb: $(REVB_DIR)/5_place.odb
 	CHECK_ODB=$< REVISION=b TARGET_UTILIZATION=$(REVB_TARGET_UTILIZATION) $(OPENROAD) flow/check_floorplan.tcl
 
-check-pins-revb: $(REVB_DIR)/5_place.odb
-	CHECK_ODB=$< REVA_PLACE_ODB=$(BUILD_DIR)/5_place.odb $(OPENROAD) flow/check_pins_revb.tcl
+# Revision B's pins are held to revision A's committed pin table.
+REVA_PINS = views/$(DESIGN_NAME)/$(DESIGN_NAME)_pins.txt
 
-check-pins-revb-selftest: $(REVB_DIR)/5_place.odb
-	CHECK_ODB=$< REVA_PLACE_ODB=$(BUILD_DIR)/5_place.odb $(OPENROAD) flow/check_pins_revb_selftest.tcl
+check-pins-revb: $(REVB_DIR)/5_place.odb $(REVA_PINS)
+	CHECK_ODB=$< REVA_PINS=$(REVA_PINS) $(OPENROAD) flow/check_pins_revb.tcl
+
+check-pins-revb-selftest: $(REVB_DIR)/5_place.odb $(REVA_PINS)
+	CHECK_ODB=$< REVA_PINS=$(REVA_PINS) $(OPENROAD) flow/check_pins_revb_selftest.tcl
 
 # scan shift and reset simulations
 .PHONY: scan-sim scan-sim-selftest reset-sim reset-sim-selftest
@@ -328,9 +325,9 @@ fit-time-selftest:
 check-final: $(BUILD_DIR)/final.odb
 	CHECK_ODB=$< CHECK_STAGE=final $(OPENROAD) flow/check_floorplan.tcl
 
-check-final-revb: $(REVB_DIR)/final.odb
+check-final-revb: $(REVB_DIR)/final.odb $(REVA_PINS)
 	CHECK_ODB=$< CHECK_STAGE=final REVISION=b TARGET_UTILIZATION=$(REVB_TARGET_UTILIZATION) $(OPENROAD) flow/check_floorplan.tcl
-	CHECK_ODB=$< REVA_PLACE_ODB=$(BUILD_DIR)/final.odb $(OPENROAD) flow/check_pins_revb.tcl
+	CHECK_ODB=$< REVA_PINS=$(REVA_PINS) $(OPENROAD) flow/check_pins_revb.tcl
 
 scan-sim-final: $(BUILD_DIR)/final.odb
 	$(SCAN_SIM) --odb $< --work $(SIM_DIR)/scan_final
@@ -340,7 +337,7 @@ scan-sim-final-revb: $(REVB_DIR)/final.odb
 
 OWN_CHECKS = check-final check-final-revb scan-sim-final scan-sim-final-revb scan-sim-selftest reset-sim \
   reset-sim-selftest reset-domains reset-domains-selftest check-floorplan-selftest check-pins-revb-selftest \
-  fit-time fit-time-selftest
+  fit-time fit-time-selftest check-liberty check-liberty-revb check-liberty-selftest
 
 # Every level is built to GDS and signed off, and every check runs even when an earlier one fails,
 # so that one run lists all misses.
@@ -359,6 +356,82 @@ signoff: gds gds-revb handoff handoff-revb
 	! grep -q '^MISS ' build/signoff/own_checks.log || status=1; \
 	exit $$status
 
+# hand-off views
+.PHONY: views check-liberty check-liberty-revb check-liberty-selftest clock-report
+HANDOFF_CORNERS = slow typ fast
+# The SDC sources sign-off's clock-arrival procedures, which set the stand-alone SDCs' numbers.
+HANDOFF_SCRIPTS = flow/scripts/handoff.tcl flow/scripts/handoff_sdc.tcl flow/scripts/handoff_layout.tcl \
+  /opt/signoff/sdc.tcl
+HANDOFF_SETTINGS = $(LIBRARY_SETTINGS) TYP_LIB_FILES
+HANDOFF_VIEWS = $(DESIGN_NAME).lef $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN_NAME)_$(corner).lib) $(DESIGN_NAME)_pins.txt
+HANDOFF_FILES = $(HANDOFF_VIEWS) $(DESIGN_NAME).v $(DESIGN_NAME).gds \
+  $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN_NAME)_$(corner).spef $(DESIGN_NAME)_func_$(corner).sdc \
+  $(DESIGN_NAME)_shift_$(corner).sdc)
+
+# $(1) is the build folder, $(2) the environment and $(3) the target that the views name.
+define handoff_views
+$(1)/handoff.hash: $(1)/final.odb $(1)/final.spef $(1)/final.gds FORCE
+	$$(call input_hash,$(1)/final.odb $(1)/final.spef $(1)/final.gds $(HANDOFF_SCRIPTS) $(COMMON_SCRIPTS),$(HANDOFF_SETTINGS))
+
+$(1)/handoff/$(DESIGN_NAME)_%.lib $(1)/handoff/$(DESIGN_NAME)_%.spef: $(1)/handoff.hash
+	@mkdir -p $(1)/logs
+	$(2) HANDOFF_TARGET=$(3) HANDOFF_CORNER=$$* $(OPENROAD) flow/scripts/handoff.tcl 2>&1 | tee $(1)/logs/handoff_$$*.log
+
+$(1)/handoff/$(DESIGN_NAME)_func_%.sdc: $(1)/handoff/$(DESIGN_NAME)_%.spef
+	$(2) HANDOFF_TARGET=$(3) HANDOFF_CORNER=$$* SIGNOFF_MODE=func $(OPENROAD) flow/scripts/handoff_sdc.tcl 2>&1 \
+	  | tee $(1)/logs/handoff_func_$$*.log
+
+$(1)/handoff/$(DESIGN_NAME)_shift_%.sdc: $(1)/handoff/$(DESIGN_NAME)_%.spef
+	$(2) HANDOFF_TARGET=$(3) HANDOFF_CORNER=$$* SIGNOFF_MODE=shift $(OPENROAD) flow/scripts/handoff_sdc.tcl 2>&1 \
+	  | tee $(1)/logs/handoff_shift_$$*.log
+
+$(1)/handoff/$(DESIGN_NAME).lef $(1)/handoff/$(DESIGN_NAME).v $(1)/handoff/$(DESIGN_NAME)_pins.txt &: $(1)/handoff.hash
+	@mkdir -p $(1)/logs
+	$(2) HANDOFF_TARGET=$(3) $(OPENROAD) flow/scripts/handoff_layout.tcl 2>&1 | tee $(1)/logs/handoff_layout.log
+
+$(1)/handoff/$(DESIGN_NAME).gds: $(1)/handoff.hash
+	@mkdir -p $$(@D)
+	cp $(1)/final.gds $$@
+
+$(1)/handoff/$(DESIGN_NAME).sha256: $(addprefix $(1)/handoff/,$(HANDOFF_FILES))
+	cd $(1)/handoff && sha256sum $(HANDOFF_FILES) > $$(@F)
+
+$(3): $(1)/handoff/$(DESIGN_NAME).sha256
+endef
+
+$(eval $(call handoff_views,$(BUILD_DIR),,handoff))
+$(eval $(call handoff_views,$(REVB_DIR),BUILD_DIR=$(REVB_DIR) REVISION=b,handoff-revb))
+
+# committed copies of the built views
+views: handoff handoff-revb
+	@mkdir -p views/$(DESIGN_NAME) views/$(DESIGN_NAME)_revb
+	cp $(addprefix $(BUILD_DIR)/handoff/,$(HANDOFF_VIEWS)) views/$(DESIGN_NAME)/
+	cp $(addprefix $(REVB_DIR)/handoff/,$(HANDOFF_VIEWS)) views/$(DESIGN_NAME)_revb/
+
+# each corner's model against the timer on the routed database
+define check_liberty
+	@status=0; for corner in $(HANDOFF_CORNERS); do \
+	  $(2) CHECK_CORNER=$$corner CHECK_LIBERTY=$(1)/handoff/$(DESIGN_NAME)_$$corner.lib \
+	    $(OPENROAD) flow/check_liberty.tcl || status=1; \
+	done; exit $$status
+endef
+
+check-liberty: $(BUILD_DIR)/handoff/$(DESIGN_NAME).sha256
+	$(call check_liberty,$(BUILD_DIR),)
+
+check-liberty-revb: $(REVB_DIR)/handoff/$(DESIGN_NAME).sha256
+	$(call check_liberty,$(REVB_DIR),BUILD_DIR=$(REVB_DIR))
+
+check-liberty-selftest: $(BUILD_DIR)/handoff/$(DESIGN_NAME).sha256
+	$(OPENROAD) flow/check_liberty_selftest.tcl
+
+# clock insertion delay and skew of the finished levels
+clock-report: $(BUILD_DIR)/handoff/$(DESIGN_NAME).sha256 $(REVB_DIR)/handoff/$(DESIGN_NAME).sha256
+	@for corner in slow fast; do \
+	  CLOCK_CORNER=$$corner LEVEL=a $(OPENROAD) flow/clock_report.tcl || exit 1; \
+	  BUILD_DIR=$(REVB_DIR) CLOCK_CORNER=$$corner LEVEL=b $(OPENROAD) flow/clock_report.tcl || exit 1; \
+	done
+
 # layout pictures of the finished levels
 .PHONY: image-final
 runs/carina_lrt_final.png: $(BUILD_DIR)/final.odb flow/scripts/layout_image.py
@@ -369,4 +442,12 @@ runs/carina_lrt_revb_final.png: $(REVB_DIR)/final.odb flow/scripts/layout_image.
 	IMAGE_DEF=$(REVB_DIR)/final.def IMAGE_PNG=$@ IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_LYP=$(PLATFORM_DIR)/sg13g2.lyp \
 	  $(PYTHON_EXE) flow/scripts/layout_image.py
 
-image-final: runs/carina_lrt_final.png runs/carina_lrt_revb_final.png
+# floorplan pictures: macros and each unit's registers on the finished levels
+runs/carina_lrt_floorplan.png: $(BUILD_DIR)/final.odb flow/scripts/floorplan_image.py
+	IMAGE_DEF=$(BUILD_DIR)/final.def IMAGE_PNG=$@ IMAGE_LEFS="$(IMAGE_LEFS)" $(PYTHON_EXE) flow/scripts/floorplan_image.py
+
+runs/carina_lrt_revb_floorplan.png: $(REVB_DIR)/final.odb flow/scripts/floorplan_image.py
+	IMAGE_DEF=$(REVB_DIR)/final.def IMAGE_PNG=$@ IMAGE_LEFS="$(IMAGE_LEFS)" $(PYTHON_EXE) flow/scripts/floorplan_image.py
+
+image-final: runs/carina_lrt_final.png runs/carina_lrt_revb_final.png runs/carina_lrt_floorplan.png \
+  runs/carina_lrt_revb_floorplan.png

@@ -1,7 +1,126 @@
 Carina-LRT integration notes
 ============================
 
-Carina-LRT is delivered as a hardened block in two revisions that share one synthesized netlist. Revision A uses the full outline. Revision B leaves a strip along the south edge to the frame-buffer controller. The ports, registers and their behaviour are given in the Carina-LRT interface reference, and the outline, macro places and pin windows in the Carina-LRT specification (Floorplan).
+Carina-LRT is delivered as a hardened block on IHP SG13G2 in two revisions that share one synthesized netlist. Revision A uses the full outline. Revision B is revision A with a strip cut from the south edge, which the chip gives to the frame-buffer controller. Both revisions have the same ports, registers and behaviour, which are given in the Carina-LRT interface reference. The function and the floorplan are given in the Carina-LRT specification.
+
+The figures on this page come from the sign-off databases of run 10 (revision A) and run 11 (revision B), and each table names the command or record that gives it. They are refreshed from each new sign-off run.
+
+Outline
+-------
+
+The origin is the south-west corner of the die. The core is inset by about 10 um on every side, and the memories' halos reach into that margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - die (um)
+     - core (um)
+     - core origin (um)
+   * - A
+     - 2,878.08 x 1,451.52
+     - 2,857.92 x 1,428.84
+     - 10.08, 11.34
+   * - B
+     - 2,878.08 x 1,307.88
+     - 2,857.92 x 1,285.20
+     - 10.08, 11.34
+
+The die sizes are the SIZE of each LEF abstract and the outline row of each pin table.
+
+Pins
+----
+
+Every signal pin is a single rectangle on the die edge. North and south pins are 0.20 x 0.72 um on Metal2, and west and east pins are 0.72 x 0.20 um on Metal3. Pins are at least 2.4 um apart on Metal2 and 2.1 um apart on Metal3. The windows are those of the specification (Floorplan, Pins), and the occupied spans are measured between pin centres in the pin tables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - count
+     - window
+     - occupied
+   * - north
+     - hclk, hresetn, ahb_*, irq
+     - 89
+     - 10 to 563 um east of the north-west corner
+     - 312.48 to 523.68 um
+   * - west
+     - core_clk, core_rst_n, pix_*
+     - 70
+     - 271 to 830 um below the north-west corner
+     - 273.00 to 705.60 um
+   * - east
+     - tag_*
+     - 112
+     - 243 to 830 um below the north-east corner
+     - 275.10 to 753.90 um
+   * - south
+     - scan_en, test_mode, scan_in, scan_out
+     - 20
+     - 10 to 563 um east of the south-west corner
+     - 12.48 to 523.68 um
+
+The spans are the same in both revisions, because the north, west and east pins keep their distance from the north corners and the south pins keep their x. In revision B every north, west and east pin therefore lies 143.64 um lower in die coordinates than in revision A, and the south pins lie on revision B's south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - direction
+     - edge
+     - count
+     - span from the corner (um)
+   * - ahb_addr, ahb_trans, ahb_size, ahb_sel, ahb_write, ahb_ready, ahb_wdata
+     - in
+     - north
+     - 52
+     - 312.48 to 523.68
+   * - ahb_rdata, ahb_readyout, ahb_resp, irq
+     - out
+     - north
+     - 35
+     - 317.28 to 497.28
+   * - hclk, hresetn
+     - in
+     - north
+     - 2
+     - 406.08, 382.08
+   * - pix_data, pix_valid, pix_frame_start, pix_line_start, pix_frame_end
+     - in
+     - west
+     - 68
+     - 273.00 to 705.60
+   * - core_clk, core_rst_n
+     - in
+     - west
+     - 2
+     - 281.40, 443.10
+   * - tag_data
+     - out
+     - east
+     - 64
+     - 275.10 to 409.50
+   * - tag_site, tag_window, tag_valid, tag_frame_start, tag_line_start, tag_frame_end
+     - out
+     - east
+     - 48
+     - 499.80 to 753.90
+   * - scan_in, scan_en, test_mode
+     - in
+     - south
+     - 11
+     - 12.48 to 492.48
+   * - scan_out
+     - out
+     - south
+     - 9
+     - 26.88 to 523.68
+
+The full tables are views/carina_lrt/carina_lrt_pins.txt and views/carina_lrt_revb/carina_lrt_pins.txt. After the comment lines, each holds an outline row (x and y of the south-west and north-east die corners) and one row for each signal pin with name, direction, layer, edge, centre x and y, width and height, all in um. North and south rows are sorted west to east, and west and east rows north to south.
+
+``make check-final-revb`` holds revision B's routed database to revision A's committed table, and ``make check-pins-revb`` does the same at placement.
 
 Clocks
 ------
@@ -22,89 +141,316 @@ Clocks
      - 50 MHz (20 ns), asynchronous to core_clk
      - 25 MHz (40 ns)
 
-Both clocks are taken straight from the pins, and no divided or generated clock leaves the block. The two domains meet only in the block's own synchronizers, so the chip needs no phase relation between them. The clock insertion delay of each pin is in the Liberty model.
+Both clocks are taken straight from the pins, and no divided or generated clock leaves the block. The two domains meet only in the block's own synchronizers, so the chip needs no phase relation between them.
 
-The block's port budgets assume the chip launches and captures on the same clock edge as the block, with these delays outside the block:
+The insertion delays below were measured by ``make clock-report`` on the final databases of run 10 (build/carina_lrt/final.odb) and run 11 (build/carina_lrt_revb/final.odb). Latency is counted from an ideal edge at the clock pin to the rising edge at each sink, without the 5% derates, as the Liberty models count it. Registers are the flip-flops' clock pins, and memories are the clock pins of the seven SRAM macros. Skew is the spread between the earliest and the latest sink of a row, and the register row gives the skew of the clock. The memories are clocked ahead of the flip-flops on purpose, to give their read paths time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - corner
+     - clock
+     - sinks
+     - count
+     - min (ns)
+     - mean (ns)
+     - max (ns)
+     - skew (ns)
+   * - A
+     - slow
+     - core_clk
+     - registers
+     - 10,067
+     - 2.473
+     - 2.696
+     - 2.944
+     - 0.471
+   * - A
+     - slow
+     - core_clk
+     - memories
+     - 11
+     - 2.169
+     - 2.263
+     - 2.324
+     - 0.155
+   * - A
+     - slow
+     - hclk
+     - registers
+     - 101
+     - 0.731
+     - 0.759
+     - 0.815
+     - 0.084
+   * - A
+     - fast
+     - core_clk
+     - registers
+     - 10,067
+     - 1.145
+     - 1.250
+     - 1.362
+     - 0.216
+   * - A
+     - fast
+     - core_clk
+     - memories
+     - 11
+     - 1.008
+     - 1.053
+     - 1.080
+     - 0.072
+   * - A
+     - fast
+     - hclk
+     - registers
+     - 101
+     - 0.345
+     - 0.360
+     - 0.393
+     - 0.048
+   * - B
+     - slow
+     - core_clk
+     - registers
+     - 10,067
+     - 2.585
+     - 2.771
+     - 2.896
+     - 0.311
+   * - B
+     - slow
+     - core_clk
+     - memories
+     - 11
+     - 2.196
+     - 2.354
+     - 2.473
+     - 0.278
+   * - B
+     - slow
+     - hclk
+     - registers
+     - 101
+     - 0.753
+     - 0.775
+     - 0.812
+     - 0.059
+   * - B
+     - fast
+     - core_clk
+     - registers
+     - 10,067
+     - 1.198
+     - 1.283
+     - 1.362
+     - 0.164
+   * - B
+     - fast
+     - core_clk
+     - memories
+     - 11
+     - 1.035
+     - 1.094
+     - 1.144
+     - 0.109
+   * - B
+     - fast
+     - hclk
+     - registers
+     - 101
+     - 0.360
+     - 0.371
+     - 0.390
+     - 0.030
+
+The SDC drives each clock pin from an sg13g2_buf_4. Sign-off counts that driver's delay, while these figures and the Liberty models leave it out, so that the chip's own clock driver takes its place.
+
+Port budgets
+------------
+
+The block's constraints are flow/constraints/carina_lrt.sdc, read in the mode that SIGNOFF_MODE names (func or shift). Every input, the clock pins included, is assumed driven by an sg13g2_buf_4, and every output is loaded with 20 fF. Setup uncertainty is 250 ps, hold uncertainty 50 ps, and cells and nets are derated by 5% early and late.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - clock
-     - external delay
-   * - pix_*
+     - functional mode, max / min (ns)
+     - scan shift, max / min (ns)
+   * - pix_* inputs
      - core_clk
-     - 3.3 ns input
-   * - tag_*
+     - 3.3 / 0
+     - 10 / 0
+   * - tag_* outputs
      - core_clk
-     - 3.3 ns output
-   * - ahb_*, irq
+     - 3.3 / 0
+     - 10 / 0
+   * - ahb_sel, ahb_addr, ahb_trans, ahb_write, ahb_size, ahb_wdata, ahb_ready
      - hclk
-     - 10 ns input and output
+     - 10 / 0
+     - 10 / 0
+   * - ahb_rdata, ahb_readyout, ahb_resp, irq
+     - hclk
+     - 10 / 0
+     - 10 / 0
+   * - hresetn
+     - hclk
+     - 10 / 0
+     - held at 1
+   * - core_rst_n
+     - core_clk
+     - 0 / 0, and at most 8.333 without clock latency
+     - held at 1
+   * - scan_en, test_mode
+     - core_clk, and hclk for scan_en
+     - held at 0
+     - held at 1
+   * - scan_in[7:0], scan_out[7:0]
+     - core_clk
+     - 2.083 / 0
+     - 10 / 0
+   * - scan_in[8], scan_out[8]
+     - hclk
+     - 5 / 0
+     - 10 / 0
 
-Inputs are assumed driven by sg13g2_buf_4 and outputs loaded with 20 fF.
+Each budget is an external delay counted from the clock's mean arrival at the block's registers rather than from the clock pin. The SDC takes that arrival from the register nearest the mean, whose late arrival sets the max delays and whose early arrival sets the min delays. An input with a 3.3 ns budget may therefore arrive up to 3.3 ns after that register's clock edge, and the block drives an output at least 3.3 ns before the next one. A chip that balances its own registers to the block's mean insertion delay gets the budgets as written.
+
+The stand-alone SDCs of the hand-off (carina_lrt_func_slow.sdc and so on) carry these offsets as numbers, one file for each mode and corner, because the arrivals differ by corner. They source no file. In them the input delays are the budget plus the offset, and the output delays the budget less the offset. At the slow corner in functional mode, run 10's revision A gave the same port slacks with its stand-alone SDC as with the sign-off SDC, within 0.1 ps. The offsets below are read from those files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - corner
+     - core_clk late / early (ns)
+     - hclk late / early (ns)
+   * - A
+     - slow
+     - 3.113 / 2.817
+     - 1.089 / 0.986
+   * - A
+     - typical
+     - 2.004 / 1.813
+     - 0.686 / 0.621
+   * - A
+     - fast
+     - 1.389 / 1.257
+     - 0.461 / 0.418
+   * - B
+     - slow
+     - 3.198 / 2.893
+     - 1.117 / 1.010
+   * - B
+     - typical
+     - 2.061 / 1.865
+     - 0.701 / 0.634
+   * - B
+     - fast
+     - 1.430 / 1.294
+     - 0.473 / 0.428
+
+Liberty models
+--------------
+
+A Liberty model is written for each revision at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners, each in an OpenROAD session of its own, from the routed database and its extracted parasitics scaled as sign-off scales them (1.12 at slow, 0.88 at fast). Each model holds setup and hold arcs for the inputs, clock-to-output arcs over loads of 1 fF to 1.2 pF for the outputs, and the minimum and maximum clock tree delay of each clock pin. It carries no derate, no clock uncertainty and no port budget, which the chip applies with its own constraints. VDD and VSS appear as input pins with no arcs and can be left unconnected in a netlist.
+
+``make check-liberty`` and ``make check-liberty-revb`` compare three arcs of each model (the setup of pix_data[0], the clock-to-output of tag_valid and that of ahb_readyout at 20 fF) with the timer on the routed database at the same corner, within 5 ps. ``make check-liberty-selftest`` shows that an altered arc, a missing arc, an unreadable line and a missing file each fail the check.
 
 Resets
 ------
 
 core_rst_n resets the core domain and hresetn the AHB side. Both are active low, may be asserted at any time without a clock, and must stay low for at least the minimum length given in the specification (Resets). hresetn must be released on an hclk edge, as AMBA requires, because the AHB slave takes it without a synchronizer. Both clocks must run when a reset is released, because the core and bridge resets are released through two-stage synchronizers.
 
-No order is required between the two resets. At power-up, hold both low until both clocks run, then release them in either order. A reset of either domain alone is allowed at any time. The core domain comes up with a clearing pass of the site banks and tags nothing until the first frame start after it. AHB transfers that reach the block before the core domain is up are answered with ERROR. From the fourth hclk edge after the later of the two releases, transfers are served. A reset of hresetn alone leaves tagging and tracking running.
+No order is required between the two resets. At power-up, both are held low until both clocks run and are then released in either order. A reset of either domain alone is allowed at any time. The core domain comes up with a clearing pass of the site banks and tags nothing until the first frame start after it. AHB transfers that reach the block before the core domain is up are answered with ERROR. From the fourth hclk edge after the later of the two releases, transfers are served. A reset of hresetn alone leaves tagging and tracking running.
 
-In functional mode scan_en and test_mode are tied to 0. In scan mode test_mode is 1, which passes both reset pins straight to the flip-flops, and the chip's scan controller drives the nine chains (scan_in and scan_out bit 8 on hclk, bits 0 to 7 on core_clk) with both clocks at 40 ns.
-
-Pins
+Scan
 ----
+
+In functional mode scan_en and test_mode must be held at 0. For scan shift the chip's scan controller holds scan_en and test_mode at 1 and both resets high, and runs both clocks at 40 ns. test_mode passes both reset pins straight to the flip-flops and bypasses the reset synchronizers. The chains are stitched by the flow in the same order in both revisions.
 
 .. list-table::
    :header-rows: 1
 
-   * - edge
-     - pins
-   * - west
-     - core_clk, core_rst_n, pix_*
-   * - east
-     - tag_*
-   * - north
-     - hclk, hresetn, ahb_*, irq
-   * - south
-     - scan_en, test_mode, scan_in, scan_out
+   * - chains
+     - clock
+     - flip-flops each
+   * - scan_in[0] to scan_out[0], up to scan_in[7] to scan_out[7]
+     - core_clk
+     - 1,258 or 1,259
+   * - scan_in[8] to scan_out[8]
+     - hclk
+     - 101
 
-West and east pins lie in the northern part of their edges, within the windows of the specification, so that the camera input and the classifier output can be routed to the block above the frame-buffer strip of revision B. Signal pins and block routing use Metal1 to Metal5.
-
-irq is an active-high level, registered on hclk, and can go straight to an interrupt controller on the same clock.
+The chain lengths are those that ``make check-final-revb`` counted on run 11's revision B.
 
 Power
 -----
 
-VDD and VSS are brought out as vertical TopMetal1 straps over the whole height of the block, and these straps are the block's power pins. The chip connects to them from its own grid by vias from TopMetal2. TopMetal2 is left free over the block for the chip's grid and routing. The block's static IR drop is at most 3% per rail, measured from its TopMetal1 pins, and the chip's drop down to those pins adds to it, so it must come out of the chip's own share of the supply budget.
+The block has one supply, VDD at 1.2 V, and its ground VSS. Both are brought out as vertical TopMetal1 straps, 4 um wide, over the full height of the core (from about y = 11.1 um to 1,440.4 um in revision A and to 1,296.8 um in revision B). Each revision has 38 straps of each net at a 75.6 um pitch, VSS from x = 21.68 um and VDD from x = 59.48 um, so the two nets alternate every 37.8 um. These straps are the block's power pins in the LEF abstract.
 
-Hand-off views
---------------
-
-The repository's Makefile builds these views for each revision from a clean checkout:
+Sign-off measured these figures on the typical workload of the testbench. They are estimates, because power is computed at the typical corner only and takes the memories' power from their Liberty tables, and the IR drop analysis sees the memories only through their LEF abstracts.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - contents
-   * - GDS
-     - the routed layout, with fill
-   * - LEF
-     - abstract with outline, pins, power straps and routing blockages
-   * - Liberty
-     - timing model of the ports at the slow and fast corners
-   * - netlist
-     - the routed Verilog netlist
-   * - SPEF
-     - parasitics of the block's nets
-   * - SDC
-     - the block's constraints, one set for each mode (functional and scan shift)
+   * - figure
+     - revision A
+     - revision B
+     - source
+   * - power on the workload
+     - 71.96 mW
+     - 71.61 mW
+     - runs/signoff.csv (power_mw)
+   * - average current per rail
+     - 60 mA
+     - 60 mA
+     - power over 1.2 V
+   * - static IR drop, worst rail
+     - 0.057% (0.68 mV)
+     - passed, figure not recorded
+     - run 10 record (Corner factors, solver magnitude and bank registers)
 
-Figures resting on SRAM models that are abstract or typical-only are marked as estimates in the run records.
+The IR drop is measured from the TopMetal1 pins with every pin shape held at the supply, and the limit is 3% (36 mV) per rail. Revision A's own drop therefore leaves 2.94% (35.3 mV) of each rail's budget for the chip's grid down to the block's pins.
+
+Routing over the block
+----------------------
+
+The LEF abstract obstructs the whole outline on Metal1 to TopMetal1, so the chip places no cell and routes no wire on those layers inside the outline. Signal pins are reached from outside the die edge. TopMetal2 is left free over the whole block for the chip's grid and routing, and the chip connects to the VDD and VSS straps by vias from TopMetal2 down to TopMetal1. Inside the block, flow/scripts/pdn.tcl builds Metal1 rails along the rows, Metal4 straps under the TopMetal1 straps, Metal5 straps across the core and over the memories, and the TopMetal1 straps.
 
 Revision B
 ----------
 
-Revision B is built from revision A's synthesized netlist without resynthesis, so its logic, ports and register map are those of revision A. Only placement, buffering, the clock tree and fill differ between the routed netlists. The outline is shorter by the south strip and keeps its width. The north, west and east pins keep their positions measured from the north corners, so the chip's routes to them do not change, and the south pins move with the new south edge. The macros of the south half move north with the edge.
+Revision B is built from revision A's synthesized netlist without resynthesis, and its scan chains are stitched in revision A's order, so its logic, ports, register map and chains are those of revision A. Only placement, buffering, the clock tree and fill differ between the routed netlists, and each revision has its own views.
+
+The strip that revision B leaves along the south edge is 143.64 um high (38 rows) over the full width of 2,878.08 um, about 413,000 um2, and the chip places the frame-buffer controller there. When revision B is placed with its north edge where revision A's was, the chip's routes to the north, west and east pins do not change. The south pins move north with the edge and face the strip. The macros of the south half move north with the edge and keep their core coordinates.
+
+Hand-off views
+--------------
+
+``make handoff`` and ``make handoff-revb`` write each revision's views from its final database into build/carina_lrt/handoff and build/carina_lrt_revb/handoff, and rebuild them whenever the database, the scripts or the library settings change. ``make views`` then copies the LEF, the Liberty models and the pin table of each revision into views/carina_lrt and views/carina_lrt_revb, where they are committed. Each committed file names the target that generated it in its first line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - carina_lrt.gds
+     - the signed-off layout, with fill
+   * - carina_lrt.v
+     - the routed gate netlist, with fill and antenna cells
+   * - carina_lrt_slow.spef, _typ.spef, _fast.spef
+     - parasitics of the block's nets at each sign-off corner
+   * - carina_lrt.lef
+     - abstract with outline, signal pins, the TopMetal1 supply pins and obstructions on Metal1 to TopMetal1
+   * - carina_lrt_slow.lib, _typ.lib, _fast.lib
+     - timing models at the three corners
+   * - carina_lrt_pins.txt
+     - pin placement table
+   * - carina_lrt_func_slow.sdc to carina_lrt_shift_fast.sdc
+     - stand-alone constraints for each mode and corner
+   * - carina_lrt.sha256
+     - sums of the files above

@@ -1,35 +1,65 @@
-set source_db $::env(CHECK_ODB)
-set moved_db [file join [file dirname $source_db] selftest_moved_pin.odb]
+set folder [file dirname $::env(CHECK_ODB)]
+set table $::env(REVA_PINS)
 
-# copy with core_clk ten tracks lower
-read_db $source_db
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set pin [lindex [[$block findBTerm core_clk] getBPins] 0]
-set box [$pin getBBox]
-set layer [[[lindex [$pin getBoxes] 0] getTechLayer] getName]
-set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
-set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu - 4.2}]
-place_pin -pin_name core_clk -layer $layer -location [list $x $y] \
-  -pin_size [list [expr {double([$box dx]) / $dbu}] [expr {double([$box dy]) / $dbu}]] -force_to_die_boundary
-write_db $moved_db
-
-set ::env(CHECK_ODB) $moved_db
-set status 0
-if {[catch {exec openroad -no_init -no_splash -exit flow/check_pins_revb.tcl 2>@1} output options]} {
-  set code [dict get $options -errorcode]
-  if {[lindex $code 0] eq "CHILDSTATUS"} {
-    set status [lindex $code 2]
-  } else {
-    set status -1
+proc run_check {reference} {
+  set ::env(REVA_PINS) $reference
+  set status 0
+  if {[catch {exec openroad -no_init -no_splash -exit flow/check_pins_revb.tcl 2>@1} output options]} {
+    set code [dict get $options -errorcode]
+    if {[lindex $code 0] eq "CHILDSTATUS"} {
+      set status [lindex $code 2]
+    } else {
+      set status -1
+    }
   }
+  puts [join [lsearch -all -inline -regexp [split $output \n] {MISS|moved:|cannot read}] \n]
+  return [list $status $output]
 }
-file delete $moved_db
-puts [join [lsearch -all -inline -regexp [split $output \n] {MISS|moved:}] \n]
 
-if {$status == 1 && [string match "*moved: core_clk*" $output]} {
-  puts "check_pins_revb_selftest: the moved pin was caught"
-  exit 0
+proc copy_table {source target edit} {
+  set in [open $source r]
+  set lines [split [string trimright [read $in] \n] \n]
+  close $in
+  set out [open $target w]
+  foreach line $lines {
+    puts $out [apply $edit $line]
+  }
+  close $out
 }
-puts "check_pins_revb_selftest: the moved pin was not caught (exit status $status)"
-exit 1
+
+# copy of revision a's table with core_clk ten tracks lower
+set moved [file join $folder selftest_moved_pin.txt]
+copy_table $table $moved {{line} {
+  if {[lindex $line 0] eq "core_clk"} {
+    lset line 5 [format %.3f [expr {[lindex $line 5] - 4.2}]]
+  }
+  return $line
+}}
+lassign [run_check $moved] moved_status moved_output
+file delete $moved
+
+# copy with a row that has lost its layer
+set broken [file join $folder selftest_broken_row.txt]
+copy_table $table $broken {{line} {
+  if {[lindex $line 0] eq "core_clk"} {
+    set line [lreplace $line 2 2]
+  }
+  return $line
+}}
+lassign [run_check $broken] broken_status broken_output
+file delete $broken
+
+set failures 0
+if {$moved_status == 1 && [string match "*moved: core_clk*" $moved_output]} {
+  puts "check_pins_revb_selftest: the moved pin was caught"
+} else {
+  puts "check_pins_revb_selftest: the moved pin was not caught (exit status $moved_status)"
+  incr failures
+}
+if {$broken_status == 2 && [string match "*cannot read*core_clk*" $broken_output]} {
+  puts "check_pins_revb_selftest: the broken row was refused"
+} else {
+  puts "check_pins_revb_selftest: the broken row was not refused (exit status $broken_status)"
+  incr failures
+}
+exit [expr {$failures > 0}]

@@ -75,3 +75,16 @@ reason = "scan flops and chains are inserted after synthesis"
 # ended after two hours. A release leaves them out above 10,000 cells, and so does every run here.
 [decks]
 extra_rules = false
+
+# hand-off views, committed from `make views`
+[[rebuilt]]
+committed = "views/carina_lrt/*.lef"
+built = "build/carina_lrt/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/carina_lrt/*.lib"
+built = "build/carina_lrt/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/carina_lrt/*_pins.txt"
+built = "build/carina_lrt/handoff/*_pins.txt"

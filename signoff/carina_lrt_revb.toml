@@ -81,3 +81,16 @@ reason = "revision B reuses revision A's synthesized netlist without resynthesis
 # ended after two hours. A release leaves them out above 10,000 cells, and so does every run here.
 [decks]
 extra_rules = false
+
+# hand-off views, committed from `make views`
+[[rebuilt]]
+committed = "views/carina_lrt_revb/*.lef"
+built = "build/carina_lrt_revb/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/carina_lrt_revb/*.lib"
+built = "build/carina_lrt_revb/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/carina_lrt_revb/*_pins.txt"
+built = "build/carina_lrt_revb/handoff/*_pins.txt"
