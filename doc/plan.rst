@@ -572,7 +572,7 @@ West and east pins must lie in the northern four fifths of their edges in both r
 Power grid
 ----------
 
-VDD and VSS use Metal1 followpins on each row and TopMetal1 vertical straps over the core. The TopMetal1 straps carry the block's VDD and VSS pins, and TopMetal2 is unused. Metal5 straps are used only in the macro grids, where they cross each SRAM's Metal4 supply pins (VDD!, VDDARRAY!, VSS!) and connect up to TopMetal1. Core-wide Metal5 horizontal straps are an open item. With them the grid generator could not repair the followpin channels beside the macro rows (PDN-0179), so they are left out of the current grid. Signals route on Metal2 to Metal5, with Metal1 left to cell pins and followpins. Static IR drop is at most 3% per rail (36 mV at 1.2 V), measured from the TopMetal1 pins, so the chip's own drop to those pins comes on top of it.
+VDD and VSS use Metal1 followpins on each row, horizontal Metal5 straps and vertical TopMetal1 straps over the core. The TopMetal1 straps (4.0 um, a VDD and VSS pair every 75.6 um) carry the block's VDD and VSS pins, and TopMetal2 is unused. The core Metal5 straps are 2.0 um wide, a pair every 75.6 um. Metal1 and Metal5 both run horizontally, so the followpins reach Metal5 through 4.0 um Metal4 straps laid under each TopMetal1 strap, where the via stacks' pads would otherwise block the same Metal4 tracks. The macro grids keep their own Metal5 straps (2.0 um, a pair every 37.8 um), which cross each SRAM's Metal4 supply pins (VDD!, VDDARRAY!, VSS!) and connect up to TopMetal1. Signals route on Metal2 to Metal5, with Metal1 left to cell pins and followpins. Static IR drop is at most 3% per rail (36 mV at 1.2 V), measured from the TopMetal1 pins, so the chip's own drop to those pins comes on top of it.
 
 Timing budgets
 --------------
