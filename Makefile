@@ -121,7 +121,7 @@ test:
 	signoff run signoff/carina_lrt.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/test
 
 ci: test placed check-placed check-floorplan check-floorplan-selftest scan-sim scan-sim-selftest reset-sim reset-sim-selftest \
-  reset-domains reset-domains-selftest fit-time fit-time-selftest
+  reset-domains reset-domains-selftest fit-time fit-time-selftest mutant-proofs mutant-proofs-selftest
 	signoff run signoff/carina_lrt.toml --early $(BUILD_DIR)/5_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 	signoff run signoff/carina_lrt_revb.toml --early $(BUILD_DIR)/1_synth.v -j $(SIGNOFF_JOBS) --out build/signoff/early_revb
 
@@ -309,6 +309,14 @@ reset-sim: $(BUILD_DIR)/1_synth.v
 reset-sim-selftest: $(BUILD_DIR)/1_synth.v
 	$(RESET_SIM) --netlist $< --work $(SIM_DIR)/reset_selftest --selftest
 
+# mutant 105 proved equal at peak_search's ports, and the proof's self-test
+.PHONY: mutant-proofs mutant-proofs-selftest
+mutant-proofs:
+	$(PYTHON_EXE) tests/mutant_proofs/prove.py --work $(BUILD_DIR)/mutant_proofs
+
+mutant-proofs-selftest:
+	$(PYTHON_EXE) tests/mutant_proofs/prove.py --work $(BUILD_DIR)/mutant_proofs_selftest --selftest
+
 # fit time from the testbench's figures
 .PHONY: fit-time fit-time-selftest
 SCAN_LANES = $(shell sed -n 's/.*parameter int SCAN_LANES = \([0-9]*\).*/\1/p' rtl/carina_lrt.sv)
@@ -337,7 +345,7 @@ scan-sim-final-revb: $(REVB_DIR)/final.odb
 
 OWN_CHECKS = check-final check-final-revb scan-sim-final scan-sim-final-revb scan-sim-selftest reset-sim \
   reset-sim-selftest reset-domains reset-domains-selftest check-floorplan-selftest check-pins-revb-selftest \
-  fit-time fit-time-selftest check-liberty check-liberty-revb check-liberty-selftest
+  fit-time fit-time-selftest check-liberty check-liberty-revb check-liberty-selftest mutant-proofs mutant-proofs-selftest
 
 # Every level is built to GDS and signed off, and every check runs even when an earlier one fails,
 # so that one run lists all misses.

@@ -1,7 +1,7 @@
 Design review
 =============
 
-Rows R1 to R5, L1 to L5 and B1 to B4 came from concrete cases worked step by step through the statement of work and the plan before design work, with the plan's budgets recomputed. Each was shown with its failing case, and the plan was fixed before the specification was written. Rows N1 to N8 were found in the same way while the specification was written, by working its cycle-level rules and figures through concrete cases. Row V1 was found later by the testbench. Rows N9 to N13 came from further cases worked through the plan, and each was run as a directed test or check on the design before it was changed.
+Rows R1 to R5, L1 to L5 and B1 to B4 came from concrete cases worked step by step through the statement of work and the plan before design work, with the plan's budgets recomputed. Each was shown with its failing case, and the plan was fixed before the specification was written. Rows N1 to N8 were found in the same way while the specification was written, by working its cycle-level rules and figures through concrete cases. Rows V1 to V7 were found later, by the testbench, its mutants and a blanking sweep of the model and the RTL. Rows N9 to N13 came from further cases worked through the plan, and each was run as a directed test or check on the design before it was changed.
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +86,7 @@ Rows R1 to R5, L1 to L5 and B1 to B4 came from concrete cases worked step by ste
      - The frame start cleared COMMIT_PENDING and STAGED one cycle after the load. A COMMIT, or a solver result staged, at the loading edge itself was neither loaded nor counted, and the host saw COMMIT_PENDING = 0 with the old transform active.
      - high
      - A frame start consumes only what was pending before its loading edge. Anything later waits for the next frame start.
-     - ``+test=host_commit`` (COMMIT at every cycle offset around a frame start), ``+test=drift`` (blanking of FIT_CYCLES + 1 and + 2)
+     - ``+test=host_commit`` (COMMIT at every cycle offset around a frame start). No committed case samples a frame start at exactly FIT_CYCLES + 1 or + 2 cycles of blanking; ``+test=drift`` does not reach that edge.
    * - N2
      - With 600 cycles of blanking and a commit applied at frame k+1, the solver of frame k ends during frame k+1. Its result was staged and loaded at frame k+2, replacing the host's transform with one built on the old transform, and nothing was counted.
      - medium
@@ -152,3 +152,33 @@ Rows R1 to R5, L1 to L5 and B1 to B4 came from concrete cases worked step by ste
      - high
      - The AHB slave takes hresetn directly. core_rst_n and the bridge resets keep their synchronizers, and while the core or the bridge is in reset the slave answers with ERROR.
      - ``+test=resets``
+   * - V2
+     - The bench's probe frame expected the last frame's own fit. A sequence ending in a frame that starts during the scan loads the fit of the frame before it, so the bench expected the wrong transform.
+     - medium
+     - Each case header holds the transform that the model loads after the sequence, and the probe frame checks against it.
+     - ``+test=registers`` (overrun)
+   * - V3
+     - MEMTEST set on the edge where the FFT ends abandons the tile after the FFT's internal cycle count has been updated. A done flag held high (control mutant 108) then copies that count into FFT_CYCLES during the next FFT.
+     - low
+     - None to the design. The interface reference states that FFT_CYCLES keeps its value and no peak search starts.
+     - ``+test=fft_abort`` (an extra bench run)
+   * - V4
+     - In the short-blanking late-fit case, the frame after the late one ended only 17 cycles before the late frame's solver took its base copy, so a small timing change could move the case to another outcome.
+     - medium
+     - Frames of 20 lines give 209 cycles (721 with one scan lane), and the case generator asserts at least 64.
+     - ``+test=registers`` (short_blank_late)
+   * - V5
+     - The interface reference called blanking a source limit, while the plan said that shorter blanking is handled.
+     - low
+     - The specification states once that blanking is not a limit on the source and gives the edges of overrun and late fit.
+     - ``+test=registers`` (short_blank, short_blank_late, single_group)
+   * - V6
+     - A core reset shorter than 60 ns can leave the bridge's core half without seeing a request drop, and an AHB transfer in progress then waits for ever.
+     - low
+     - None. A reset shorter than the minimum is outside the specification, and the interface reference says what the ports then show.
+     - none (a scratch simulation only)
+   * - V7
+     - Control mutant 105 (peak_search's candidate reset constant) survives every bench run.
+     - low
+     - None needed. The mutated module gives the same outputs as the original under the harness's input assumptions.
+     - ``make mutant-proofs`` (k-induction, with a self-test on an observable mutant)

@@ -195,7 +195,7 @@ The top module is carina_lrt with parameter SCAN_LANES (1 or 2, default 1). Inpu
 Pixel input and tag output
 --------------------------
 
-A group is one cycle with pix_valid = 1. The markers are read only in such a cycle, and cycles with pix_valid = 0 can fall anywhere. The source must keep the line, blanking and tile limits of the Carina-LRT specification (Frame limits).
+A group is one cycle with pix_valid = 1. The markers are read only in such a cycle, and cycles with pix_valid = 0 can fall anywhere. A frame can be a single group, which then carries all three markers. The source must keep the line and tile limits of the Carina-LRT specification (Frame limits). Vertical blanking has no lower limit beyond one cycle, and the specification (Vertical blanking and fit time) gives which frame takes the step of a fit when the blanking is short.
 
 A group sampled at edge n appears on the tag ports after edge n+4 and is sampled downstream at edge n+5. The latency is five cycles for all groups. tag_data and the three tag markers repeat the input of that group. tag_site and tag_window give each lane's site and window flag.
 
@@ -566,7 +566,7 @@ While CTRL.MEMTEST is 1, a write to MEM_CMD makes one access to the word MEM_ADD
      - none
      - no access, a read loads 0
 
-Writing 1 to MEMTEST stops the engine at once. The front end disarms, so tags stop after the groups already in the pipeline. A scan, the solver, a capture, the FFT and the peak search are abandoned without results or interrupts, and their STATUS bits clear. The active transform, a pending commit and a staged result are kept. Writing 0 to MEMTEST starts a clearing pass of the four bank macros, and the front end arms again at the first frame start after it.
+Writing 1 to MEMTEST stops the engine at once. The front end disarms, so tags stop after the groups already in the pipeline. A scan, the solver, a capture, the FFT and the peak search are abandoned without results or interrupts, and their STATUS bits clear. This includes an FFT that ends at the edge where MEMTEST is set. FFT_CYCLES then keeps its old value until the next FFT ends, and no peak search starts. The active transform, a pending commit and a staged result are kept. Writing 0 to MEMTEST starts a clearing pass of the four bank macros, and the front end arms again at the first frame start after it.
 
 Collisions and ordering
 -----------------------
@@ -629,3 +629,5 @@ While core_rst_n is low, tag_valid, tag_window and the tag markers are 0, pixel 
 While hresetn is low, the slave drives ahb_readyout = 1, ahb_resp = OKAY, ahb_rdata = 0 and irq = 0, and takes no transfer. hresetn reaches the slave without a synchronizer, so the first transfer after hresetn rises is accepted. The bridge still leaves reset through its synchronizers, so transfers sampled on the first or second hclk edge after the release get ERROR, one sampled on the third gets either answer, and from the fourth edge on transfers are served. The core keeps running and keeps its registers.
 
 An interrupt raised before a core reset falls within three hclk edges of its assertion, because the reset clears IRQ_STATUS.
+
+A core reset shorter than the 60 ns minimum is outside this specification. It clears the core logic and the bridge's core half, but core-ready can stay high, because the core-ready synchronizer may never sample core_rst_n low. The bridge's hclk half then keeps a request raised, and the core half, which serves a request only after it has seen the request line low, never answers it. A transfer in progress at that time keeps ahb_readyout at 0 until hresetn is asserted or core_rst_n is held low for at least 60 ns, which ends the transfer with ERROR.

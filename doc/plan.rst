@@ -230,7 +230,7 @@ Five row stages (over c within each row, address r*32 + c) are followed by five 
 
 Bin X[kv][ku] ends at address kv*32 + ku, with ku the column frequency and kv the row frequency, and an index of 16 or more stands for index - 32. The banks are single port and a read takes about 6.4 ns at the slow corner, so a butterfly cannot write in the cycle after its read. Its read-to-write latency is five cycles (operand register, product register, partial-sum register, write-data register, write). The write data comes straight from a register because the bank's data input leaves little of the cycle for logic. The latency is odd, so each write falls between two reads and a butterfly takes two cycles. A tile takes 10 stages of 512 butterflies at 2 cycles (10,240 cycles) plus the 512-cycle load and the drains between passes, 10,797 cycles (FFT_CYCLES).
 
-peak_search forms ``m = min(|re| + |im|, 65535)`` for each bin. The kept half plane K is kv = 1 to 15, or kv = 0 with ku = 1 to 15, less the DC neighbourhood ``|ku| <= 1 and |kv| <= 1``. When R = PEAK_RADIUS.RADIUS is not 0, K also leaves out the bins with ``ku*ku + kv*kv > R*R``. Peak 0 is the largest m in K, and peak 1 the largest m in K outside the 3x3 neighbourhoods (no wrap) of peak 0 and of its mirror (-ku0, -kv0). Ties go to the first bin in address order. For each peak the magnitudes at (ku-1, kv), (ku+1, kv), (ku, kv-1) and (ku, kv+1), indices modulo 32, are reported.
+peak_search forms ``m = min(|re| + |im|, 65535)`` for each bin. The kept half plane K is kv = 1 to 15, or kv = 0 with ku = 1 to 15, less the DC neighbourhood ``|ku| <= 1 and |kv| <= 1``. When R = PEAK_RADIUS.RADIUS is not 0, K also leaves out the bins with ``ku*ku + kv*kv > R*R``. R = 1 leaves K empty and is never set, and the peak registers are undefined after a search with it. Peak 0 is the largest m in K, and peak 1 the largest m in K outside the 3x3 neighbourhoods (no wrap) of peak 0 and of its mirror (-ku0, -kv0). Ties go to the first bin in address order. For each peak the magnitudes at (ku-1, kv), (ku+1, kv), (ku, kv-1) and (ku, kv+1), indices modulo 32, are reported.
 
 A fundamental that falls between two bins spreads over both, and the second harmonic can then be the strongest peak. A fully occupied square lattice of pitch 9 with 2x2-pixel spots has its fundamental at 3.56 bins and unscaled DFT magnitudes of 38.6 at bin 4 and 48.3 at bin 7, so a search over all of K returns (7, 0) and (0, 7), a pitch of 4.57 pixels. For pitch p the fundamental lies 32/p bins from DC and the second harmonic 64/p. The host sets R with ``32/p + 1 <= R < 64/p - 1``, which keeps the bins nearest the fundamental in K and leaves those of the second harmonic out. An integer R exists for pitches up to 12 pixels (5 or 6 at pitch 9).
 
@@ -375,12 +375,32 @@ Fit time (FIT_CYCLES) is counted from the edge that samples the frame-end group 
 
 The solver needs at most 27 normalising shifts (no n reaches 2^42), 51 products at one a cycle, and six quotients of 24 bits at one bit a cycle (144 cycles). With set-up and drains that is about 250 cycles. The testbench measures 1,283 cycles with one lane.
 
-The result is staged at the edge after the done pulse, and the front end loads the next transform at the edge that samples the frame-start group. The step therefore applies to the very next frame when that group is sampled at least FIT_CYCLES + 2 edges after edge n. The minimum vertical blanking, from the edge that samples the frame-end group to the edge that samples the next frame-start group, is
+The solver's done pulse is the cycle that ends at edge n + FIT_CYCLES, and the result is staged at that edge. The front end loads the next transform at the edge that samples the frame-start group, so the step applies to the very next frame when that group is sampled at edge n + FIT_CYCLES + 1 or later. Vertical blanking is counted from the edge that samples the frame-end group to the edge that samples the next frame-start group. A blanking of
 
 * 830 cycles with SCAN_LANES = 2,
-* 1,430 cycles with SCAN_LANES = 1.
+* 1,430 cycles with SCAN_LANES = 1
 
-This covers scan and solver, so FIT_CYCLES must not exceed 828 and 1,428. With less blanking the block still works, down to one cycle (a frame-start group right after the frame-end group). A frame that starts from edge n+1 until the scan ends is not accumulated and counts as an overrun, and a frame that starts during the solver is accumulated, counts as late, and takes the step one frame later.
+covers scan and solver, so that every fit applies to the next frame, as long as FIT_CYCLES does not exceed 829 and 1,429.
+
+Blanking is not a limit on the source. Any blanking of one cycle or more is allowed, down to a frame-start group right after the frame-end group, and a shorter blanking only decides which frame takes the step. The scan ends and the solver starts at edge n + 531 with two lanes and n + 1,043 with one, where the table above adds up, and the solver takes its copy of the base transform then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - next frame-start group sampled at
+     - frame
+     - step of the fitted frame
+   * - n + 1 to n + 531 (n + 1,043 with one lane)
+     - tagged, not accumulated, counted in OVERRUN_COUNT
+     - the frame after it
+   * - n + 532 (n + 1,044) to n + FIT_CYCLES
+     - tagged and accumulated, counted in LATE_COUNT
+     - the frame after it
+   * - n + FIT_CYCLES + 1 or later
+     - tagged and accumulated
+     - this frame
+
+The testbench's short-blanking case with a late fit keeps at least 64 cycles from these edges. Its late frame starts 69 cycles (107 with one lane) after the solver starts, and the frame that follows it 3 cycles later, which is not accumulated, ends 209 cycles (721) before the solver of the late frame starts.
 
 Tile origin
 ~~~~~~~~~~~

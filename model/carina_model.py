@@ -362,9 +362,11 @@ def peak_search(points, xf, slip_tol, radius=PEAK_RADIUS):
 
 # frame sequencing at transaction level
 
-SCAN_TIME = {2: 525, 1: 1040}
+# A frame start up to SCAN_END edges after the frame-end group of an accumulated frame is an
+# overrun, and one later but before the solver's done pulse is late. FIT_TIME stands in for the
+# done pulse, whose edge depends on the data, so cases keep clear of it.
+SCAN_END = {2: 531, 1: 1043}
 FIT_TIME = {2: 800, 1: 1400}
-SCAN_DELAY = 8
 
 
 class Block:
@@ -417,11 +419,12 @@ class Block:
 
     def frame(self, image, width, height, blank):
         """One frame starting now; returns its record. blank: cycles from its frame end to the next start."""
+        assert blank >= 1
         start = self.time
         self._retire(start)
         record = {"start": start}
         accumulate = self.track
-        if start < self.scan_done:
+        if start <= self.scan_done:
             self.overrun += 1
             accumulate = False
         elif start < self.solver_done:
@@ -449,7 +452,7 @@ class Block:
         record["fit"] = fit
         if accumulate:
             self.drop += accumulate_frame(self.banks, image, width, height, self.active, self.window)
-            self.scan_done = end + SCAN_TIME[self.lanes]
+            self.scan_done = end + SCAN_END[self.lanes]
             sums, saturated = fit_scan(self.banks, self.threshold, self.lanes)
             fit["sums"] = sums
             fit["sat_count"] = saturated
@@ -471,7 +474,13 @@ class Block:
         self.time += 1 << 20
         self._retire(self.time)
 
+    def next_load(self):
+        """Transform that the next frame start loads."""
+        if self.commit_pending:
+            return self.shadow
+        return self.staged if self.staged is not None else self.active
+
 
 def boundary_margin(lanes, blank):
     """Cycles between a blanking and the nearest scan or solver completion."""
-    return min(abs(blank - SCAN_TIME[lanes]), abs(blank - FIT_TIME[lanes]))
+    return min(abs(blank - SCAN_END[lanes]), abs(blank - FIT_TIME[lanes]))

@@ -143,8 +143,26 @@ module carina_lrt_tb;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
+  // The fft_abort run locks hclk to core_clk, five periods in twelve, so that a transfer started
+  // from the same hclk edge always lands on the same core edge. Rising edges fall 0.1, 2.5, 4.9, 7.3
+  // and 9.7 core periods into the pattern, clear of the core edges.
+  int          hclk_slot = 0;
+  int          hclk_rise_slot = -1;
+
   initial begin
+    string name;
     hclk_phase = $urandom_range(0, 19999) / 1000.0;
+    if ($value$plusargs("test=%s", name) && name == "fft_abort") begin
+      forever begin
+        @(posedge core_clk);
+        if (hclk_slot % 6 != 5) begin
+          #((0.1 + 0.2 * (hclk_slot % 6)) * core_period);
+          hclk = ~hclk;
+          if (hclk) hclk_rise_slot = hclk_slot;
+        end
+        hclk_slot = (hclk_slot + 1) % 12;
+      end
+    end
     #(hclk_phase);
     forever #10 hclk = ~hclk;
   end
@@ -601,10 +619,9 @@ module carina_lrt_tb;
       check_xf(ACTIVE_A, rec_xf(frame + 1, 1), $sformatf("frame %0d active", frame + 1));
   endtask
 
-  function automatic logic [191:0] probe_xf(input int frames);
-    logic [31:0] flags;
-    flags = rec(frames - 1, 7);
-    return flags[1] && seq_mem[6][1] ? rec_xf(frames - 1, 8) : rec_xf(frames - 1, 1);
+  // what the model loads at the next frame start once every fit has ended
+  function automatic logic [191:0] probe_xf();
+    return header_xf(22);
   endfunction
 
   function automatic int blank_after(input int frame);
@@ -620,7 +637,7 @@ module carina_lrt_tb;
   endfunction
 
   // Host side of a frame sequence. The last frame is followed by a probe frame whose tags and
-  // ACTIVE registers show the final fitted transform.
+  // ACTIVE registers show the transform left by the sequence.
   int checks_done = 0;
 
   task automatic sequence_host(input int frames, input int first = 0);
@@ -644,8 +661,8 @@ module carina_lrt_tb;
     end
     seq_current = -1;
     wait (checks_done == frames);
-    send_frame(image_base(int'(rec(frames - 1, 0) & 32'hFFFF)), width, height, probe_xf(frames), 1'b1, 2);
-    check_xf(ACTIVE_A, probe_xf(frames), "probe frame active");
+    send_frame(image_base(int'(rec(frames - 1, 0) & 32'hFFFF)), width, height, probe_xf(), 1'b1, 2);
+    check_xf(ACTIVE_A, probe_xf(), "probe frame active");
     core_wait(20);
   endtask
 
@@ -813,7 +830,7 @@ module carina_lrt_tb;
     int frames;
     run_sequence("drift");
     frames = int'(seq_mem[0]);
-    final_xf = probe_xf(frames);
+    final_xf = probe_xf();
     truth = header_xf(16);
     residual_u = $signed(final_xf[159:128]) - $signed(truth[159:128]);
     residual_v = $signed(final_xf[191:160]) - $signed(truth[191:160]);
@@ -1093,7 +1110,7 @@ module carina_lrt_tb;
     longint frame_end;
     int width;
     int base;
-    xf = probe_xf(frames);
+    xf = probe_xf();
     width = int'(seq_mem[1]);
     base = image_base(int'(rec(frames - 1, 0) & 32'hFFFF));
     core_wait(fit_budget());
@@ -1125,7 +1142,8 @@ module carina_lrt_tb;
   endtask
 
   // Frame 1 is late and frame 2 starts 3 cycles after it, so the counts move on before the checks of
-  // frames 0 and 1 could end. Only frames 2 and 3 are checked.
+  // frames 0 and 1 could end. Only frames 2 and 3 are checked. The case generator holds each event
+  // at least 64 cycles from the edges that decide it.
   task automatic short_blank_late();
     int frames;
     load_sequence("short_blank_late");
@@ -1290,6 +1308,10 @@ module carina_lrt_tb;
     // a late fit staged just before a frame start in the scan
     core_reset_pulse();
     short_blank_late();
+
+    // frames of a single group
+    core_reset_pulse();
+    run_sequence("single_group");
 
     // solver rejects leave the transform alone
     core_reset_pulse();
@@ -1535,6 +1557,64 @@ module carina_lrt_tb;
     core_wait(20);
   endtask
 
+  // MEMTEST at the edge where the FFT ends
+  localparam int ABORT_FRAME_DELAY = 10;
+  localparam int ABORT_HOST_EDGES = 4725;
+
+  // The frame moves one core cycle later each round, so the MEMTEST write lands one edge earlier
+  // against the end of the FFT. The first round that leaves FFT_CYCLES at 0 lands on that edge.
+  task automatic test_fft_abort();
+    int base;
+    int round;
+    bit landed;
+    logic [31:0] data;
+    load_tiles("fft_origins");
+    base = HEADER;
+    landed = 1'b0;
+    for (round = 0; round < 12 && !landed; round++) begin
+      if (round > 0) core_reset_pulse();
+      arm_tile(0, 1'b0);
+      do host_step(); while (hclk_rise_slot != 0);
+      fork
+        begin
+          core_wait(ABORT_FRAME_DELAY + round);
+          send_frame(image_base_tile(int'(tile_mem[base + 3])), int'(tile_mem[1]), int'(tile_mem[2]), tile_xf(base),
+                     1'b1, 2, 0, int'(tile_mem[3]));
+        end
+        begin
+          repeat (ABORT_HOST_EDGES) host_step();
+          write_reg(CTRL, MEMTEST);
+        end
+      join
+      read_reg(FFT_CYCLES, data);
+      landed = data == 32'h0;
+      if (landed && round == 0) fail("MEMTEST lands before the end of the FFT in the first round");
+      write_reg(CTRL, 32'h0);
+      wait_status_clear(ST_CLEARING, 200, "clearing pass after memory test");
+    end
+    if (!landed) fail("MEMTEST never lands on the edge where the FFT ends");
+    $display("fft_abort: MEMTEST on the last edge of the FFT in round %0d", round - 1);
+
+    // nothing of the abandoned tile is reported
+    read_reg(STATUS, data);
+    if (data[ST_FFT_BUSY] || data[ST_SLIP]) fail($sformatf("STATUS %08h after the abandoned FFT", data));
+    check_reg(IRQ_STATUS, 32'h0, "IRQ_STATUS after the abandoned FFT");
+    for (int n = 0; n < 7; n++) check_reg(PEAK0 + 12'(4 * n), 32'h0, $sformatf("peak register %0d after the abandoned FFT", n));
+
+    // FFT_CYCLES keeps its value while the next FFT runs
+    arm_tile(0, 1'b0);
+    send_frame(image_base_tile(int'(tile_mem[base + 3])), int'(tile_mem[1]), int'(tile_mem[2]), tile_xf(base),
+               1'b1, 2, 0, int'(tile_mem[3]));
+    core_wait(2000);
+    check_reg(FFT_CYCLES, 32'h0, "FFT_CYCLES while the next FFT runs");
+    wait_irq(1'b1, 14000, "FFT done");
+    wait_status_clear(ST_FFT_BUSY, 400, "FFT_BUSY");
+    read_reg(FFT_CYCLES, data);
+    if (data < 10000 || data > 12000) fail($sformatf("FFT_CYCLES %0d after the next FFT", data));
+    for (int n = 0; n < 7; n++)
+      check_reg(PEAK0 + 12'(4 * n), tile_mem[base + 10 + n], $sformatf("peak register %0d after the next FFT", n));
+  endtask
+
   `include "reset_crossing.svh"
 
   // watchdog
@@ -1570,6 +1650,7 @@ module carina_lrt_tb;
       "registers":   test_registers();
       "late_commit": test_late_commit();
       "reset_crossing": test_reset_crossing();
+      "fft_abort":   test_fft_abort();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     if (lat_min != lat_max && lat_max > 0)

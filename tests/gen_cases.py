@@ -18,6 +18,8 @@ TILE_RECORD = 32 + 1024
 
 MIN_BLANK = {2: 830, 1: 1430}
 LATE_BLANK = {2: 600, 1: 1150}
+FIT_BUDGET = {2: 828, 1: 1340}
+MARGIN = 64
 
 
 def write_hex(name, words, digits):
@@ -112,6 +114,7 @@ def sequence_file(name, frames, width, height, images, initial, window=0x60,
     blanks = blanks or {}
     blank = blank or MIN_BLANK
     outputs = {}
+    probes = {}
     for lanes in (2, 1):
         block = None
         records = []
@@ -126,7 +129,9 @@ def sequence_file(name, frames, width, height, images, initial, window=0x60,
             records[-1]["counts"] = (block.late, block.overrun, block.discard, block.frame_count)
         block.settle()
         outputs[lanes] = records
+        probes[lanes] = block.next_load()
         if lanes == 1:
+            assert probes[1] == probes[2], name
             for one, two in zip(outputs[1], outputs[2]):
                 assert one["active"] == two["active"], name
                 assert one["fit"].get("xf") == two["fit"].get("xf"), name
@@ -135,6 +140,7 @@ def sequence_file(name, frames, width, height, images, initial, window=0x60,
     words = [len(frames), width, height, window, threshold, gain, ctrl,
              blank[2], blank[1]] + pack_xf(initial) + [0]
     words += pack_xf(extra)
+    words += pack_xf(probes[2])
     words += [0] * (HEADER - len(words))
     for number, record in enumerate(outputs[2]):
         fit = record["fit"]
@@ -224,7 +230,7 @@ def main():
     final = records[-1]["fit"]["xf"]
     assert abs(final[4] - moved[4]) < ONE // 25 and abs(final[5] - moved[5]) < ONE // 25
     for lanes in (1, 2):
-        assert model.boundary_margin(lanes, LATE_BLANK[lanes]) >= 70
+        assert model.boundary_margin(lanes, LATE_BLANK[lanes]) >= MARGIN
 
     # core reset in the scan of frame 0
     records = sequence_file("reset_scan", [0, 0], 96, 96, [before], small, reset_before=(1,))
@@ -322,13 +328,16 @@ def main():
     show("registers", records)
     assert records[0]["drop"] == 64
 
-    # a frame start in the scan is not accumulated
+    # a frame start in the scan is not accumulated, and the last frame is such a frame, so the probe
+    # frame loads the fit of the frame before it
     overrun_truth = lattice(8.0, 2.0, 12.4, 13.7)
     overrun_image = lattice_image(64, 32, overrun_truth, 1200, seed=9)
-    records = sequence_file("overrun", [0, 0, 0], 64, 32, [overrun_image], overrun_truth,
-                            blanks={0: 200, 1: 2000})
+    records = sequence_file("overrun", [0, 0, 0, 0], 64, 32, [overrun_image], overrun_truth,
+                            blanks={0: 200, 1: 2000, 2: 200})
     show("overrun", records)
     assert records[1]["counts"][1] == 1 and not records[1]["accumulated"]
+    assert records[3]["counts"][1] == 2 and not records[3]["accumulated"]
+    assert records[2]["fit"]["solver"] == "ok" and records[2]["fit"]["xf"] != records[3]["active"]
 
     # frame starts 1 to 9 cycles after an accumulated frame, each pair followed by the minimum blanking
     gaps = list(range(1, 10))
@@ -342,14 +351,36 @@ def main():
     assert records[-1]["accumulated"] and records[-1]["fit"]["solver"] == "ok"
     assert records[-1]["counts"][:3] == (0, len(gaps), 0)
 
-    # the fit of frame 0 ends in frame 1, and frame 2 starts 3 cycles after frame 1 and loads its result
-    records = sequence_file("short_blank_late", [0] * 4, 64, 32, [overrun_image], overrun_truth,
+    # Frame 1 starts in the solver of frame 0, and frame 2 starts 3 cycles after frame 1 and loads the
+    # result of frame 0. Frame 2 is not accumulated and must end before the solver of frame 1 starts,
+    # or a copy of the base transform at its end could not reach that solver.
+    late_lines = 20
+    late_image = lattice_image(64, late_lines, overrun_truth, 1200, seed=9)
+    records = sequence_file("short_blank_late", [0] * 4, 64, late_lines, [late_image], overrun_truth,
                             blank=LATE_BLANK, blanks={1: 3, 2: 2000})
     show("short_blank_late", records)
     assert records[1]["counts"][0] == 1 and not records[2]["accumulated"]
     assert records[1]["active"] == overrun_truth
     assert records[2]["active"] == records[0]["fit"]["xf"]
     assert records[3]["active"] == records[1]["fit"]["xf"]
+    groups = 64 * late_lines // 4
+    for lanes in (1, 2):
+        after_start = LATE_BLANK[lanes] - model.SCAN_END[lanes]
+        staged = LATE_BLANK[lanes] + groups + 2 - FIT_BUDGET[lanes]
+        before_solver = model.SCAN_END[lanes] - (3 + groups - 1)
+        print("short_blank_late SCAN_LANES %d: frame 1 starts %d cycles into the solver, frame 2 starts %d "
+              "cycles after the fit budget and ends %d cycles before the next solver" %
+              (lanes, after_start, staged, before_solver))
+        assert min(after_start, staged, before_solver) >= MARGIN
+
+    # frames of one group, the second 16 cycles after the first, as close as line starts may come, so
+    # in the scan of the first. Two sites in one row make every fit singular.
+    one_xf = (ONE // 4, 0, 0, ONE // 4, 14 * ONE, 14 * ONE)
+    records = sequence_file("single_group", [0] * 4, 4, 1, [[300, 200, 50, 400]], one_xf,
+                            blanks={0: 16, 1: 2000})
+    show("single_group", records)
+    assert not records[1]["accumulated"] and records[1]["counts"][1] == 1
+    assert all(records[n]["fit"]["solver"] == "singular" for n in (0, 2, 3))
 
     # one bright row and a dim site beside it leave the solver out of range
     row_truth = lattice(8.0, 0.0, 12.0, 15.0)
