@@ -350,12 +350,14 @@ OWN_CHECKS = check-final check-final-revb scan-sim-final scan-sim-final-revb sca
 # Every level is built to GDS and signed off, and every check runs even when an earlier one fails,
 # so that one run lists all misses.
 # The testbench run and the project's own checks go alongside the two recorded runs, which share
-# runs/signoff.csv and so run one after the other.
+# runs/signoff.csv and so run one after the other. The checks' own make starts without
+# DONT_USE_CELLS, because the platform appends to it and a doubled list changes every stage's hash,
+# which rebuilt revision A under the checks of run 13.
 signoff: gds gds-revb handoff handoff-revb
 	@mkdir -p build/signoff; status=0; \
 	( signoff run signoff/carina_lrt.toml --only lock,design,bench,coverage,mutants -j 4 \
 	  --out build/signoff/test > build/signoff/test.log 2>&1 || echo "MISS signoff test"; \
-	  for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || echo "MISS $$check"; done \
+	  for check in $(OWN_CHECKS); do env -u DONT_USE_CELLS $(MAKE) --no-print-directory $$check || echo "MISS $$check"; done \
 	  ) > build/signoff/own_checks.log 2>&1 & side=$$!; \
 	signoff run signoff/carina_lrt.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/carina_lrt || status=1; \
 	signoff run signoff/carina_lrt_revb.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/carina_lrt_revb \
