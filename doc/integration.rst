@@ -3,7 +3,7 @@ Carina-LRT integration notes
 
 Carina-LRT is delivered as a hardened block on IHP SG13G2 in two revisions that share one synthesized netlist. Revision A uses the full outline. Revision B is revision A with a strip cut from the south edge, which the chip gives to the frame-buffer controller. Both revisions have the same ports, registers and behaviour, which are given in the Carina-LRT interface reference. The function and the floorplan are given in the Carina-LRT specification.
 
-The figures on this page come from the sign-off databases of run 10 (revision A) and run 11 (revision B), and each table names the command or record that gives it. They are refreshed from each new sign-off run.
+The figures on this page come from the sign-off databases of run 10 (revision A) and run 11 (revision B), and each table names the command or record that gives it. Run 13 rebuilt both levels with core Metal5 straps and a new ECO. Its sign-off figures (slack, power, IR drop) are in the README and in the run 13 record, and the tables on this page have not yet been refreshed from it.
 
 Outline
 -------

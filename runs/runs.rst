@@ -127,6 +127,33 @@ uncertainty. Area is placed standard-cell area without the macros.
      - 0
      - 0 (router), 0 in the kit's main deck
      - 1,513,700 (53.5%)
+   * - :doc:`r12_core_metal5_grid`, revision A, run 12
+     - 585f41f (scratch folder, grid of the commit, sizing only at global route)
+     - global route
+     - -0.731
+     - -25.0
+     - +0.028 (flow)
+     - 0
+     - not run
+     - not read
+   * - :doc:`r13_clean_rebuild`, revision A
+     - 585f41f, ECO of 47c3bd2, sign-off at 52c9bd2
+     - GDS, sign-off, release
+     - +0.125 (sign-off)
+     - 0
+     - +0.027
+     - 0
+     - 0 (router), 0 in the kit's main deck
+     - 1,504,125
+   * - :doc:`r13_clean_rebuild`, revision B
+     - 585f41f, ECO of 47c3bd2, sign-off at 52c9bd2
+     - GDS, sign-off (open)
+     - -0.161 (sign-off)
+     - -0.492
+     - +0.031
+     - 0
+     - 0 (router), 0 in the kit's main deck
+     - 1,523,568
 
 Hold in runs 2, 3, 4 and 6 is reported before the clock tree and before any
 hold repair, so its negative figures are expected at that stage. The DRC count is the

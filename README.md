@@ -11,36 +11,45 @@ asynchronous 50 MHz fabric clock. The block is implemented flat on IHP SG13G2
 with seven SRAM macros, from SystemVerilog through ORFS synthesis and the
 project's own OpenROAD stages to GDS, in two revisions from one netlist.
 
-![Revision A, routed](runs/carina_lrt_final.png)
+![Revision A floorplan](runs/carina_lrt_floorplan.png)
 
-Revision A after routing (run 10): the four site-bank macros in rows along the
+Revision A as routed in run 13: the four site-bank macros in rows along the
 north and south edges with their pins facing the middle band, the tile buffer
-at the north-east corner and the two FFT banks side by side at the east end of
-the south row, facing north.
+at the north-east corner and the two FFT banks at the east end of the south
+row. Each unit's registers are coloured, the other cells are grey. The routed
+layouts of both levels are runs/carina_lrt_final.png and
+runs/carina_lrt_revb_final.png.
 
 ## Status
 
-Revision A is signed off. Run 10's layout (commit 3650acd for the ECO, RTL of
-e4ad2f8) gives SIGNOFF PASS in `signoff run signoff/carina_lrt.toml`, in func
-and shift at the slow, typical and fast corners, with setup +0.058 ns and hold
-+0.004 ns. Its figures are in runs/signoff.csv.
+Run 13 rebuilt both levels from a fresh clone of commit 585f41f, with an
+empty build folder, and `make signoff` judged them at commit 52c9bd2 (the
+ECO of 47c3bd2, the hand-off views of 37e39a7). runs/signoff.csv comes from
+that run, and runs/r13_clean_rebuild.rst gives its stage times.
 
-Revision B (run 11, commit 4492939, global route onwards rebuilt with setup
-buffering) is not signed off. Its whole sign-off run meets setup and hold in
-both modes at every corner (setup +0.072 ns), passes frozen logic and ports
-against revision A, DRC, LVS, IR drop and every other check, and fails only
-electrical: five output pins over 300 fF and two pins over the 2.507 ns slew
-limit at the slow corner. Those two items are in signoff/pending. The run's
-verdict was SIGNOFF FAIL, because three pending rows (setup in func and shift,
-frozen logic) no longer had anything failing under them; they are removed.
+- Revision A is signed off: SIGNOFF PASS, with setup +0.125 ns and hold
+  +0.027 ns (fast corner).
+- Revision B is not signed off: SIGNOFF OPEN, with setup -0.161 ns at the
+  slow corner on six endpoints of the site banks' forwarding adders. Every
+  other check passes, electrical included, and hold is +0.031 ns.
+- The project's own checks, run on the same databases, pass except three,
+  each listed in signoff/pending: check-final and check-final-revb find Metal4
+  in the power grid, and check-liberty-revb finds revision B's slow model 6.4 ps
+  off the timer on one AHB arc (tolerance 5 ps). Inside `make signoff` the
+  checks' own make rebuilt revision A because of a doubled DONT_USE_CELLS in
+  its hashes, and was stopped (runs/r13_clean_rebuild.rst). The rebuild gave
+  byte-identical views, the Makefile is fixed, and the checks were rerun with
+  make told not to remake the databases.
 
-The kit's extra DRC rules are not run (decks.extra_rules = false in both
-configurations, as the release does above 10,000 cells). On run 9's GDS one
-of them ran single-threaded for over two hours without ending. `make signoff`
-has not yet been run end to end from a clean checkout; each level was built
-stage by stage in the project folder from committed files, and a rerun of
-revision A's global route after a change of grt.tcl gave a byte-identical
-database, so its later stages were not rebuilt.
+Release 1.0 was run as `signoff run --release` on both levels from commit
+ea9163a, on run 13's databases. Revision A printed SIGNOFF PASS (31 passed),
+but it ran while the checks above were rewriting revision A's files with an
+identical rebuild, so it is not claimed as a clean release. Revision B printed
+SIGNOFF FAIL (slack, and the record a release needs), as expected with setup
+open.
+
+CI's last run on a clean clone (commit 5c3e672) took 944 s, under the
+20-minute aim. Its time by step was not measured.
 
 ## RTL freeze
 
@@ -59,93 +68,102 @@ That is a synthesis setting, not an RTL change.
 
 ## Targets
 
-Figures come from run 10 (revision A) and run 11 (revision B), their sign-off
-runs, and the project's own checks on those layouts, as named in each row.
+Figures come from run 13 and its sign-off (commit 52c9bd2), unless a row
+names another source.
 
-| target | specification | measured | source |
-|---|---|---|---|
-| core clock | 120 MHz at slow, 5% OCV, 250 ps uncertainty | A: +0.058 ns; B: +0.072 ns | sign-off, runs 10 and 11 |
-| hclk and shift mode | 50 MHz; 25 MHz in shift | met on both levels | sign-off, runs 10 and 11 |
-| hold at slow and fast | no violation | met on both levels (A: +0.004 ns at fast) | sign-off, runs 10 and 11 |
-| tagged pixels per input cycle | at least 4.0 | 4.0 | bench, workload run |
-| pixel to tag latency | at most 5 cycles, fixed | 5 in every run | bench |
-| fit time, SCAN_LANES = 1 | at most 1,340 cycles (plan) | 1,283 cycles | bench, `make fit-time` |
-| FFT time per tile | about 11,000 cycles | 10,797 cycles | bench |
-| size | about 31,000 cells (statement of work), 62,000 (locked) | 73,874 logic cells and 148,049 with buffers in synthesis; passes the size check | sign-off size check, run 10 |
-| outline A | about 2:1, 46% utilization | die 2,878.08 x 1,451.52 um (1.98), 46.5% routed | `make check-final`, run 10 |
-| outline B | a tenth of A's height removed from the south, about 55% | die 2,878.08 x 1,307.88 um (strip of 38 rows, 143.64 um), 53.5% routed | `make check-final-revb`, run 11 |
-| pins | west and east in the northern window, AHB and irq north, scan south; B keeps A's positions | all ports in their windows on both levels; B's north, west and east pins at A's distances from the north edge, south pins on B's south edge | `make check-final check-final-revb` |
-| scan | nine chains, eight on core_clk and one on hclk, balanced | 8 chains of 1,258 or 1,259 and 1 of 101 on each level, in the same order on both, each shifted through in simulation of the finished netlist | `make scan-sim-final scan-sim-final-revb` |
-| reset | no control output unknown after reset | met in the four-state simulation | `make reset-sim` |
-| reset domains | each asynchronous reset from its own domain | 274 registers checked, none reset from the other domain | `make reset-domains` |
-| layers | signals Metal2 to Metal5, grid on Metal5 and TopMetal1 | signals Metal2 to Metal5; grid on Metal1, TopMetal1 and Metal5 over the macros only | sign-off routing check |
-| static IR drop | 3% per rail | A: 0.057% (VSS), 0.047% (VDD); within limit on B | sign-off ir |
-| power on the workload | reported | A: 71.96 mW at typical | sign-off power, run 10 |
-| line and branch coverage | 90% | 99.5% and 99.1% | sign-off coverage, run 10 |
-| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | sign-off mutants, run 10 |
+| target | specification | revision A | revision B | source |
+|---|---|---|---|---|
+| core clock | 120 MHz at slow, 1.08 V, 125 C, 5% OCV, 250 ps setup uncertainty | +0.125 ns | -0.161 ns (open) | sign-off slack |
+| hold | slow and fast, 50 ps uncertainty | +0.027 ns (fast) | +0.031 ns (fast) | sign-off slack |
+| fabric clock and scan shift | 50 MHz, asynchronous; shift at 25 MHz | met | met | sign-off slack, both modes |
+| port budgets | pixel in 3.3 ns, tag out 3.3 ns, AHB 10 ns | met | met | sign-off sdc and slack |
+| modes | functional and scan shift, full scan, clock gating | 9 chains, every flop scanned | same chains | `make scan-sim-final scan-sim-final-revb` |
+| pixel to tag latency | fixed, at most 5 core cycles | 5 | 5 | bench, every run |
+| tagged pixels per cycle | 4 | 4.0 | 4.0 | bench, workload run |
+| fit time, SCAN_LANES = 1 | about 1,400 cycles, at most 1,340 in the plan | 1,283 cycles | same netlist | `make fit-time` |
+| FFT time per tile | about 11,000 cycles | 10,797 | same netlist | bench |
+| size | about 31,000 cells (62,000 locked) | 73,874 logic cells, 148,049 with buffers and ties | same netlist | sign-off size |
+| outline | about 2:1, 46% utilization; die 4.10 to 4.26 mm2 | 2,878.08 x 1,451.52 um, 4.178 mm2 | 2,878.08 x 1,307.88 um, 3.764 mm2 (3.66 to 3.85) | sign-off goals |
+| utilization (standard cells in the free core) | 46% (A), about 55% (B) | 46.4% | 53.8% | `make check-final check-final-revb` |
+| pins | west and east in the northern four fifths, AHB and irq north, scan south; B keeps A's positions | in their windows | north, west and east pins at A's distances, south pins on the new edge | `make check-final-revb`, pin tables in views/ |
+| layers | signals Metal1 to Metal5; grid on Metal5 and TopMetal1; TopMetal2 free | signals Metal2 to Metal5; grid Metal1, Metal4, Metal5, TopMetal1 | same | sign-off routing, check-final (open) |
+| static IR drop | 3% per rail | 0.074% (VDD), 0.070% (VSS) | 0.075% (VSS), 0.073% (VDD) | sign-off ir |
+| power on the workload | reported | 71.85 mW at typical | 72.18 mW at typical | sign-off power |
+| electrical | Liberty's slew, capacitance and fanout | met | met | sign-off electrical |
+| DRC and LVS | kit's deck, no waiver | clean | clean | sign-off drc, lvs (extra rules not run) |
+| line and branch coverage | 90% | 99.5%, 99.1% | same bench | sign-off coverage |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | same | sign-off mutants; 105 proved, 108 caught by an extra run |
 
 ## What is closed and what is open
 
 Closed:
 - Specification (doc/plan.rst, doc/interface.rst, doc/integration.rst) and the
-  design review table (doc/design_review.rst), now with rows N9 to N13, each
-  first shown by a directed test or check on the design as it stood: the
-  peak search's second harmonic (PEAK_RADIUS), torn shadow writes during a
-  pending commit (ERROR), a late fit replacing a committed transform, bridge
-  halves cleared from the other domain's reset, and accumulation in a
-  blanking shorter than the scan needs.
+  design review table (doc/design_review.rst), now with rows V2 to V7.
 - Reference model, case generator and the self-checking testbench with twelve
-  runs, all passing on the RTL for SCAN_LANES 1 and 2.
-- RTL frozen at 2d2e58d, with the solver change listed under RTL freeze.
-- Revision A signed off (run 10).
-- Flow from synthesis to GDS for both levels: scan, floorplan (FFT banks side
-  by side in the south row since run 8), power grid, placement with port
-  buffers, clock tree, global route with repair, detailed route with fill and
-  antenna rounds, an ECO stage on the routed database, GDS, and hand-off views
-  (LEF, Liberty for slow and fast written one corner a session, netlist, SPEF,
-  SDC). `make signoff` builds both levels and runs every check.
-- The project's own checks, each seen to fail on a bad input through its
-  self-test: floorplan and pin windows of the placed and finished layouts,
-  revision B's pins against revision A's, scan shift through every chain of
-  each finished netlist, the four-state reset simulation, the reset-domain
-  check of the RTL and the fit time.
+  runs and one extra run (fft_abort), all passing on the RTL.
+- The power grid now has core-wide Metal5 straps (runs/r12_core_metal5_grid.rst).
+  At global route they cost 3.2% of Metal5's resource with no overflow. IR drop
+  rose from 0.057% (run 10) to 0.074% on revision A.
+- Revision B's electrical check: the ECO sizes up drivers within 10% of a slew
+  or capacitance limit on the extracted parasitics and buffers memory outputs
+  near their limit. Run 13 passes electrical on both levels.
+- Margins: the ECO repairs hold to 0.05 ns on sign-off's parasitics (9 hold
+  buffers on A, 2 on B) and setup to 0.1 ns by sizing, and global route now
+  buffers for setup on both levels (123 buffers on A). Sign-off hold rose from
+  +0.004 to +0.027 ns on A and from +0.014 to +0.031 ns on B.
+- Control mutant 108 is caught by the fft_abort run. Mutant 105 is proved to
+  change no output of peak_search under its harness's input assumptions
+  (`make mutant-proofs`, with a self-test on an observable mutant). Sign-off
+  still lists both as survivors, because fft_abort is an extra run and sign-off
+  reads no project proof.
+- The blanking rule is settled once in the plan (blanking is not a source
+  limit), the probe frame no longer assumes the last frame was fitted, a frame
+  of a single group is tested, the short-blanking late-fit case keeps at least
+  64 cycles of margin, and a core reset shorter than 60 ns is stated as outside
+  the specification with what the ports then show.
+- Hand-off views of both levels (`make handoff handoff-revb`): GDS, netlist, SPEF
+  per corner, LEF with the TopMetal1 supply pins, Liberty at slow, typical and
+  fast, stand-alone SDC per mode and corner and a pin table. LEF, Liberty and
+  pin tables are committed in views/ and held equal to the built ones by
+  sign-off ([[rebuilt]]). `make check-liberty check-liberty-revb` compares each
+  model with the timer on the routed database within 5 ps.
 
 Open:
-- Revision B's electrical check: at the slow corner u_cdc.h_rdata[8] drives
-  337.9 fF and u_merge.m1_pixel[48] 326.6 fF against 300 fF (five pins in
-  all), and g_lane[1].u_lane.dq_u[4]/D sees 2.615 ns of slew against
-  2.507 ns. The routed ECO sizes for setup only and repairs no slew or
-  capacitance. An electrical repair in the ECO, with revision A's ECO and
-  sign-off rerun, is the next step.
-- `make signoff` from a clean checkout has not run end to end.
-- The kit's extra DRC rules are not run on either level (see Status).
-- Revision B's own checks were run on the run 11 layout (utilization 53.5%,
-  pins against revision A, scan shift through all nine chains); its layout
-  picture is in runs/.
-- Four control mutants survived the mutants check of run 9. Two (a constant in
-  peak_search's candidate reset and tile_fft's done flag held high) were
-  worked through before and have no port-visible effect within the
-  specification. The other two (APPLY in the discard of a stale result, and
-  the start condition of the radius latch) now have directed steps in the
-  late_commit and peaks runs, each seen to fail on a copy of the RTL with that
-  mutation for SCAN_LANES 1 and 2, and `make test` at commit 0004008 no
-  longer lists them as survivors.
-- Core-wide Metal5 straps are left out of the power grid because of PDN-0179
-  beside the macro rows. Only the macro grids use Metal5.
+- Revision B setup, -0.161 ns at slow on six endpoints (u_bank0 and u_bank1
+  sel_wdata to fwd1_data, the forwarding adder beside each bank). The launch
+  clock arrives at 3.207 ns (late) and the capture clock at 2.856 ns (early).
+  Of that 0.351 ns, 0.167 ns comes back as pessimism removal, and the rest is
+  mostly the 5% derate on the divergent part of a tree with about 3 ns of
+  insertion delay (nominal skew 0.048 ns). Three attempts missed it: setup
+  buffering at global route (-0.187 ns there), ECO sizing (-0.491 to
+  -0.161 ns), and ECO buffering, which stops on the routed database (RSZ-0074).
+  The next step is the clock tree: a shallower tree for core_clk (it has about
+  20 buffer levels), and each bank's select and forwarding registers on one
+  leaf cluster, so that the divergent part shrinks. On revision A the same
+  arithmetic costs 0.10 ns net on its worst path.
+- check-final rejects Metal4 in the grid on both levels. The core grid reaches
+  Metal5 through Metal4 straps under the TopMetal1 straps, because Metal1 and
+  Metal5 both run horizontally and pdngen builds no stack through a grid layer.
+  The specification's grid layers are Metal5 and TopMetal1. The item is in
+  signoff/pending.
+- check-liberty-revb: revision B's slow Liberty model gives ahb_readyout's
+  clock-to-output 6.4 ps (rise) and 5.8 ps (fall) above the timer on the
+  routed database, against a 5 ps tolerance. The typical and fast models and
+  all of revision A's agree.
+- The figures in doc/integration.rst are still those of runs 10 and 11.
+- The kit's extra DRC rules are not run (decks.extra_rules = false, as the
+  release does above 10,000 cells). On run 9 one ran over two hours.
 - The locked cells limit (62,000) is twice the statement of work's "about
-  31,000 cells". The design fits the locked figure. No pending row was added,
-  because the limit is not missed, but the two documents disagree.
-- The sign-off's rtl check rests on random cycles for 10 of 33,570 compare
+  31,000 cells". The design fits the locked figure; the two documents disagree.
+- The sign-off's rtl check rests on random cycles for 10 of 33,615 compare
   points (the peak search's widest magnitude sums).
-- Weaknesses found while testing and not yet covered: the testbench's probe
-  frame assumes the last frame was fitted; the late-fit case of the short
-  blanking test has about 17 cycles of margin before the solver starts; a
-  frame of a single group is not tested; interface.rst says the source must
-  keep the blanking limits while the plan says shorter blanking is handled;
-  after a core reset shorter than the 60 ns minimum, an AHB transfer can wait
-  for ever, because the bridge's core half then never sees the request drop.
-- The hand-off views are written but not compared with anything ([[rebuilt]]
-  lists none).
+- Weaknesses left: fft_abort does not count at a release, since design.json
+  holds the maximum of twelve runs; no committed case samples a frame start at
+  exactly FIT_CYCLES + 1 or + 2 cycles of blanking; the short core reset is
+  described from a scratch simulation only; the model's solver-end estimate
+  (1,400 cycles) is above the 1,340 budget, so cases stay clear of it by margin.
+- The Liberty models carry no derates or uncertainty, and check-liberty covers
+  three arcs per corner (no hold or clock-tree arcs).
 
 ## Building and testing
 
@@ -159,13 +177,17 @@ $PYTHON_EXE, and the IHP SG13G2 PDK in $PDK_ROOT.
 | `make test` | sign-off checks of the sources: lock, design, bench, coverage and mutants |
 | `make ci` | `make test`, placement, the placed-design checks, the simulations, the reset-domain and fit-time checks with their self-tests, and `signoff run --early` on both levels; continuous integration runs this |
 | `make placed` | synthesis, scan, floorplan, power grid and placement into build/carina_lrt |
-| `make cts grt route final gds handoff` | clock tree, global route, detailed route with fill and antenna repair, ECO, GDS and the hand-off views (LEF, Liberty for slow and fast, netlist, SPEF, SDC) of revision A |
-| `make gds-revb handoff-revb` | the same for revision B, from revision A's netlist and pin positions |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and every check of the project's own |
+| `make cts grt route final gds` | clock tree, global route, detailed route with fill and antenna repair, ECO and GDS of revision A |
+| `make gds-revb` | the same for revision B, from revision A's netlist and pin positions |
+| `make handoff handoff-revb` | the hand-off views of each level in build/, and `make views` copies LEF, Liberty and pin table into views/ |
+| `make signoff` | both levels to GDS and their views, `signoff run --record` on each, the testbench run and every check of the project's own; run 13 took about four hours from an empty build folder on 15 cores |
 | `make check-final check-final-revb` | utilization, outline, macros, keep-outs and pin windows of the finished layouts, and revision B's pins against revision A's |
 | `make scan-sim-final scan-sim-final-revb` | scan shift through every chain of each finished netlist |
 | `make reset-sim reset-domains fit-time` | the four-state reset simulation, the reset-domain check of the RTL and the fit time against the plan (each with a `-selftest` target that must fail on a bad input) |
-| `make image image-final` | the layout pictures in runs/ |
+| `make check-liberty check-liberty-revb` | each corner's Liberty model against the timer on the routed database |
+| `make mutant-proofs` | the proof that control mutant 105 changes no output of peak_search |
+| `make clock-report` | clock insertion delay and skew of core_clk and hclk at slow and fast on both levels |
+| `make image image-final` | the layout and floorplan pictures in runs/ |
 
 Each flow stage keeps a hash of its inputs and reruns only when their content
 changes. Runs are recorded in runs/runs.rst.
