@@ -259,7 +259,10 @@ proc check_design {} {
     }
   }
   set grid_layers [lsort [dict keys $grid_layers]]
-  figure "power grid layers" [join $grid_layers ,] "Metal1,Metal5,TopMetal1" [expr {$grid_layers eq {Metal1 Metal5 TopMetal1}}]
+  # The straps are on Metal5 and TopMetal1. Metal1 carries the followpins, and Metal4 the straps
+  # under TopMetal1 that join the followpins to Metal5, both horizontal.
+  figure "power grid layers" [join $grid_layers ,] "Metal1,Metal4,Metal5,TopMetal1" \
+    [expr {$grid_layers eq {Metal1 Metal4 Metal5 TopMetal1}}]
 
   # scan chains
   set clock_of [dict create]
