@@ -161,7 +161,7 @@ Rows R1 to R5, L1 to L5 and B1 to B4 came from concrete cases worked step by ste
      - MEMTEST set on the edge where the FFT ends abandons the tile after the FFT's internal cycle count has been updated. A done flag held high (control mutant 108) then copies that count into FFT_CYCLES during the next FFT.
      - low
      - None to the design. The interface reference states that FFT_CYCLES keeps its value and no peak search starts.
-     - ``+test=fft_abort`` (an extra bench run)
+     - ``+test=fft_origins`` (MEMTEST at the end of the FFT)
    * - V4
      - In the short-blanking late-fit case, the frame after the late one ended only 17 cycles before the late frame's solver took its base copy, so a small timing change could move the case to another outcome.
      - medium

@@ -94,10 +94,3 @@ built = "build/carina_lrt_revb/handoff/*.lib"
 [[rebuilt]]
 committed = "views/carina_lrt_revb/*_pins.txt"
 built = "build/carina_lrt_revb/handoff/*_pins.txt"
-
-# a thirteenth run of the bench, because design.json takes at most twelve
-[[extra_bench]]
-top = "carina_lrt_tb"
-files = ["tb/carina_lrt_tb.sv"]
-inc = ["tb"]
-plusargs = ["+test=fft_abort"]

@@ -143,28 +143,28 @@ module carina_lrt_tb;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
-  // The fft_abort run locks hclk to core_clk, five periods in twelve, so that a transfer started
+  // Once hclk_locked is set, hclk follows core_clk, five periods in twelve, so that a transfer started
   // from the same hclk edge always lands on the same core edge. Rising edges fall 0.1, 2.5, 4.9, 7.3
-  // and 9.7 core periods into the pattern, clear of the core edges.
+  // and 9.7 core periods into the pattern, clear of the core edges. The switch keeps hclk low for at
+  // least half a period first, to avoid a short pulse.
+  bit          hclk_locked = 1'b0;
   int          hclk_slot = 0;
   int          hclk_rise_slot = -1;
 
   initial begin
-    string name;
     hclk_phase = $urandom_range(0, 19999) / 1000.0;
-    if ($value$plusargs("test=%s", name) && name == "fft_abort") begin
-      forever begin
-        @(posedge core_clk);
-        if (hclk_slot % 6 != 5) begin
-          #((0.1 + 0.2 * (hclk_slot % 6)) * core_period);
-          hclk = ~hclk;
-          if (hclk) hclk_rise_slot = hclk_slot;
-        end
-        hclk_slot = (hclk_slot + 1) % 12;
-      end
-    end
     #(hclk_phase);
-    forever #10 hclk = ~hclk;
+    while (!hclk_locked || hclk) #10 hclk = ~hclk;
+    #10;
+    forever begin
+      @(posedge core_clk);
+      if (hclk_slot % 6 != 5) begin
+        #((0.1 + 0.2 * (hclk_slot % 6)) * core_period);
+        hclk = ~hclk;
+        if (hclk) hclk_rise_slot = hclk_slot;
+      end
+      hclk_slot = (hclk_slot + 1) % 12;
+    end
   end
 
   always @(posedge core_clk) core_cycle <= core_cycle + 1;
@@ -860,6 +860,9 @@ module carina_lrt_tb;
       $display("fft_origins: tile at %0d,%0d in lines of %0d pixels", tile_mem[HEADER + TILE_RECORD * t],
                tile_mem[HEADER + TILE_RECORD * t + 1], tile_mem[3]);
     end
+
+    // a memory test on the last edge of an FFT
+    abort_at_fft_end();
   endtask
 
   task automatic test_peaks();
@@ -1563,16 +1566,18 @@ module carina_lrt_tb;
 
   // The frame moves one core cycle later each round, so the MEMTEST write lands one edge earlier
   // against the end of the FFT. The first round that leaves FFT_CYCLES at 0 lands on that edge.
-  task automatic test_fft_abort();
+  // Every round starts with a core reset, because an earlier tile leaves FFT_CYCLES set.
+  task automatic abort_at_fft_end();
     int base;
     int round;
     bit landed;
     logic [31:0] data;
+    hclk_locked = 1'b1;
     load_tiles("fft_origins");
     base = HEADER;
     landed = 1'b0;
     for (round = 0; round < 12 && !landed; round++) begin
-      if (round > 0) core_reset_pulse();
+      core_reset_pulse();
       arm_tile(0, 1'b0);
       do host_step(); while (hclk_rise_slot != 0);
       fork
@@ -1593,7 +1598,7 @@ module carina_lrt_tb;
       wait_status_clear(ST_CLEARING, 200, "clearing pass after memory test");
     end
     if (!landed) fail("MEMTEST never lands on the edge where the FFT ends");
-    $display("fft_abort: MEMTEST on the last edge of the FFT in round %0d", round - 1);
+    $display("fft_origins: MEMTEST on the last edge of the FFT in round %0d", round - 1);
 
     // nothing of the abandoned tile is reported
     read_reg(STATUS, data);
@@ -1650,7 +1655,6 @@ module carina_lrt_tb;
       "registers":   test_registers();
       "late_commit": test_late_commit();
       "reset_crossing": test_reset_crossing();
-      "fft_abort":   test_fft_abort();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     if (lat_min != lat_max && lat_max > 0)

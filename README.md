@@ -93,7 +93,7 @@ names another source.
 | electrical | Liberty's slew, capacitance and fanout | met | met | sign-off electrical |
 | DRC and LVS | kit's deck, no waiver | clean | clean | sign-off drc, lvs (extra rules not run) |
 | line and branch coverage | 90% | 99.5%, 99.1% | same bench | sign-off coverage |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | same | sign-off mutants; 105 proved, 108 caught by an extra run |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | same | sign-off mutants; 105 proved |
 
 ## What is closed and what is open
 
@@ -101,7 +101,7 @@ Closed:
 - Specification (doc/plan.rst, doc/interface.rst, doc/integration.rst) and the
   design review table (doc/design_review.rst), now with rows V2 to V7.
 - Reference model, case generator and the self-checking testbench with twelve
-  runs and one extra run (fft_abort), all passing on the RTL.
+  runs, all passing on the RTL.
 - The power grid now has core-wide Metal5 straps (runs/r12_core_metal5_grid.rst).
   At global route they cost 3.2% of Metal5's resource with no overflow. IR drop
   rose from 0.057% (run 10) to 0.074% on revision A.
@@ -112,11 +112,11 @@ Closed:
   buffers on A, 2 on B) and setup to 0.1 ns by sizing, and global route now
   buffers for setup on both levels (123 buffers on A). Sign-off hold rose from
   +0.004 to +0.027 ns on A and from +0.014 to +0.031 ns on B.
-- Control mutant 108 is caught by the fft_abort run. Mutant 105 is proved to
-  change no output of peak_search under its harness's input assumptions
+- Control mutant 108 is caught by the fft_origins run, which ends with a
+  memory test on the last edge of an FFT. Mutant 105 is proved to change no
+  output of peak_search under its harness's input assumptions
   (`make mutant-proofs`, with a self-test on an observable mutant). Sign-off
-  still lists both as survivors, because fft_abort is an extra run and sign-off
-  reads no project proof.
+  still lists it as a survivor, because sign-off reads no project proof.
 - The blanking rule is settled once in the plan (blanking is not a source
   limit), the probe frame no longer assumes the last frame was fitted, a frame
   of a single group is tested, the short-blanking late-fit case keeps at least
@@ -159,9 +159,8 @@ Open:
   31,000 cells". The design fits the locked figure; the two documents disagree.
 - The sign-off's rtl check rests on random cycles for 10 of 33,615 compare
   points (the peak search's widest magnitude sums).
-- Weaknesses left: fft_abort does not count at a release, since design.json
-  holds the maximum of twelve runs; no committed case samples a frame start at
-  exactly FIT_CYCLES + 1 or + 2 cycles of blanking; the short core reset is
+- Weaknesses left: no committed case samples a frame start at exactly
+  FIT_CYCLES + 1 or + 2 cycles of blanking; the short core reset is
   described from a scratch simulation only; the model's solver-end estimate
   (1,400 cycles) is above the 1,340 budget, so cases stay clear of it by margin.
 - The Liberty models carry no derates or uncertainty, and check-liberty covers
