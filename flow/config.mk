@@ -71,12 +71,18 @@ export NUM_CORES ?= 7
 # The kit's fanout limit of 8 binds the tree as well, so leaf clusters stay at 8 sinks.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+# Buffers every 200 um rather than 100 took the mean flop latency at slow from 3.37 to 2.95 ns, and with
+# it the derate on the tree's divergent part (runs/r14_shallow_tree.rst).
+export CTS_BUF_DISTANCE = 200
 # Without a list every tree buffer was buf_16, so the leaves get the smaller sizes to choose from.
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 # The memories are clocked this much ahead of the mean flop, which buys time for the read paths
 # (6.6 ns clock to data at slow) and covers most of their input hold, up to about 1 ns at slow.
 export CTS_MACRO_LEAD_NS = 0.45
+# The site banks' forward select registers are clocked this much ahead of their leaves (useful skew,
+# flow/scripts/cts.tcl), for the path through the 64-bit forward mux to the forwarding adder.
+export CTS_EARLY_REGISTERS = u_bank?.sel_*
+export CTS_EARLY_LEAD_NS = 0.4
 # Setup reads about 0.6 ns worse at global route than after the tree, and repair there is slow,
 # so the tree stage repairs to a margin.
 export SETUP_SLACK_MARGIN = 0.15

@@ -17,8 +17,22 @@ proc is_clock_buffer {inst} {
   return [string match sg13g2_buf_* [[$inst getMaster] getName]]
 }
 
+# loads of a tree net, with each memory clock pin counted twice for the antenna diode that global
+# route puts beside it
+proc tree_fanout {net} {
+  set fanout 0
+  foreach load [$net getITerms] {
+    if {![$load isOutputSignal]} {
+      incr fanout [expr {[[[$load getInst] getMaster] isBlock] ? 2 : 1}]
+    }
+  }
+  return $fanout
+}
+
 # latency of the clock at one corner, from the rising edge at an output pin of the tree
+# The vertex's paths are read directly, so timing is brought up to date first.
 proc pin_latency {inst pin_name corner} {
+  sta::worst_slack_cmd max
   set pin [get_pins -quiet [$inst getName]/$pin_name]
   if {[llength $pin] == 0} {
     return ""
@@ -87,8 +101,7 @@ dict for {inst pins} $macro_clocks {
         continue
       }
       lappend frontier $output
-      set fanout [expr {[llength [$output getITerms]] - 1}]
-      if {$fanout + [llength $pins] > 8} {
+      if {[tree_fanout $output] + 2 * [llength $pins] > 8} {
         continue
       }
       set latency [pin_latency $buffer X slow]
@@ -121,6 +134,56 @@ dict for {inst pins} $macro_clocks {
     [expr {fmod($cost, 1e9) / [$block getDbUnitsPerMicron]}]]
 }
 estimate_parasitics -placement
+
+# early forward selects
+# Each select register of a site bank drives 64 mux inputs across both memories, and the path on
+# to the forwarding adder is the longest in the bank. The register is moved up its own branch of
+# the tree to the first buffer output that leads its leaf by CTS_EARLY_LEAD_NS at slow and has room
+# under the fanout limit. Its input comes straight from a register or a 9-bit compare.
+set early_registers {}
+foreach inst [$block getInsts] {
+  foreach pattern $::env(CTS_EARLY_REGISTERS) {
+    if {[string match $pattern [$inst getName]]} {
+      lappend early_registers $inst
+      break
+    }
+  }
+}
+if {[llength $::env(CTS_EARLY_REGISTERS)] && ![llength $early_registers]} {
+  error "CTS_EARLY_REGISTERS matches no instance"
+}
+foreach inst $early_registers {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    error "[$inst getName] has no clock pin on the tree"
+  }
+  set own [pin_latency $inst CLK slow]
+  set net [$clock_pin getNet]
+  set tap ""
+  while {$tap eq ""} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} {
+      error "no buffer on the branch of [$inst getName] leads it by $::env(CTS_EARLY_LEAD_NS) ns"
+    }
+    set buffer [$driver getInst]
+    set net [[$buffer findITerm A] getNet]
+    set upstream [$net getFirstOutput]
+    if {$upstream eq "NULL" || ![is_clock_buffer [$upstream getInst]]} {
+      error "no buffer on the branch of [$inst getName] leads it by $::env(CTS_EARLY_LEAD_NS) ns"
+    }
+    set latency [pin_latency [$upstream getInst] X slow]
+    if {$latency <= $own - $::env(CTS_EARLY_LEAD_NS) && [tree_fanout $net] < 8} {
+      set tap [list $net $latency]
+    }
+  }
+  lassign $tap net latency
+  $clock_pin disconnect
+  $clock_pin connect $net
+  puts [format "%s clock moved to %s at %.3f ns, %.3f ns ahead of its leaf" [$inst getName] [$net getName] \
+    $latency [expr {$own - $latency}]]
+}
+
+estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 
@@ -147,6 +210,14 @@ dict for {inst pins} $macro_clocks {
     }
     puts $report $line
   }
+}
+foreach inst $early_registers {
+  set line "[$inst getName]/CLK"
+  foreach corner $::env(CORNERS) {
+    set latency [pin_latency $inst CLK $corner]
+    append line [format " %s %.3f lead %.3f" $corner $latency [expr {[dict get $flop_means $corner] - $latency}]]
+  }
+  puts $report $line
 }
 close $report
 
