@@ -154,6 +154,24 @@ uncertainty. Area is placed standard-cell area without the macros.
      - 0
      - 0 (router), 0 in the kit's main deck
      - 1,523,568
+   * - :doc:`r14_shallow_tree`, revision A
+     - settings of b296f93 on a placement of 44cca95 (scratch folder)
+     - global route
+     - -0.138
+     - -0.636
+     - +0.031 (flow)
+     - 0
+     - not run
+     - not read
+   * - :doc:`r14_shallow_tree`, revision B
+     - settings of b296f93 on a placement of 44cca95 (scratch folder)
+     - global route
+     - -0.082
+     - -0.216
+     - +0.039 (flow)
+     - 0
+     - not run
+     - not read
 
 Hold in runs 2, 3, 4 and 6 is reported before the clock tree and before any
 hold repair, so its negative figures are expected at that stage. The DRC count is the
