@@ -53,6 +53,12 @@ proc read_arcs {path} {
     }
     set parent [lindex $stack end-1]
     if {[regexp {^(\w+) *: *([^;]*);?$} $line -> key value]} {
+      if {[lindex $stack end] eq "pin" && $key eq "capacitance"} {
+        if {![string is double -strict $value]} {
+          error "$path line $number has '$value' where a capacitance belongs"
+        }
+        dict set arcs [list $pin capacitance] $value
+      }
       if {[lindex $stack end] eq "timing" && $key in {related_pin timing_type}} {
         dict set timing [expr {$key eq "related_pin" ? "related" : "type"}] [string trim $value {" }]
       }
@@ -115,9 +121,10 @@ proc model_value {arcs pin related type table} {
 set corner $::env(CHECK_CORNER)
 set liberty $::env(CHECK_LIBERTY)
 set name $::env(DESIGN_NAME)
-# Clock-to-output arcs read up to 4 ps below the timer at the SDC's 20 fF, because the model
-# interpolates its load table linearly and leaves the port net's own capacitance out of the
-# driver's load. Setup arcs agree to 0.1 ps.
+# A timer that reads the model adds the output pin's own capacitance (the port net's wire) to the
+# external load, so each clock-to-output table is read at the sum. The rest of the difference
+# comes from the linear reading of a load table whose first step is 93 fF. Setup arcs agree to
+# 0.1 ps.
 set tolerance 0.005
 set load 0.020
 
@@ -140,11 +147,17 @@ if {[catch {
     lassign $arc pin related type
     if {$type eq "setup_rising"} {
       set tables {rise_constraint fall_constraint}
+      set table_load $load
     } else {
       set tables {cell_rise cell_fall}
+      if {![dict exists $arcs [list $pin capacitance]]} {
+        error "the model gives $pin no capacitance"
+      }
+      set table_load [expr {$load + [dict get $arcs [list $pin capacitance]]}]
     }
     foreach table $tables {
-      lappend expected [list $pin $related $type $table [table_at [model_value $arcs $pin $related $type $table] $load]]
+      lappend expected [list $pin $related $type $table \
+        [table_at [model_value $arcs $pin $related $type $table] $table_load]]
     }
   }
 } message]} {
