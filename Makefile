@@ -120,8 +120,16 @@ SIGNOFF_JOBS ?= 8
 test:
 	signoff run signoff/carina_lrt.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/test
 
-ci: test placed check-placed check-floorplan check-floorplan-selftest scan-sim scan-sim-selftest reset-sim reset-sim-selftest \
-  reset-domains reset-domains-selftest fit-time fit-time-selftest mutant-proofs mutant-proofs-selftest
+# The sign-off of the sources and the placement take most of the time, so they run side by side
+# on seven threads each. The sub-makes start without DONT_USE_CELLS, which the platform appends to.
+CI_CHECKS = check-placed check-floorplan check-floorplan-selftest scan-sim scan-sim-selftest reset-sim \
+  reset-sim-selftest reset-domains reset-domains-selftest fit-time fit-time-selftest mutant-proofs mutant-proofs-selftest
+.PHONY: ci-checks
+ci:
+	env -u DONT_USE_CELLS $(MAKE) --no-print-directory -j2 test placed NUM_CORES=7 SIGNOFF_JOBS=7
+	env -u DONT_USE_CELLS $(MAKE) --no-print-directory ci-checks
+
+ci-checks: $(CI_CHECKS)
 	signoff run signoff/carina_lrt.toml --early $(BUILD_DIR)/5_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 	signoff run signoff/carina_lrt_revb.toml --early $(BUILD_DIR)/1_synth.v -j $(SIGNOFF_JOBS) --out build/signoff/early_revb
 
