@@ -3,7 +3,7 @@ Carina-LRT integration notes
 
 Carina-LRT is delivered as a hardened block on IHP SG13G2 in two revisions that share one synthesized netlist. Revision A uses the full outline. Revision B is revision A with a strip cut from the south edge, which the chip gives to the frame-buffer controller. Both revisions have the same ports, registers and behaviour, which are given in the Carina-LRT interface reference. The function and the floorplan are given in the Carina-LRT specification.
 
-The figures on this page come from the sign-off databases of run 10 (revision A) and run 11 (revision B), and each table names the command or record that gives it. Run 13 rebuilt both levels with core Metal5 straps and a new ECO. Its sign-off figures (slack, power, IR drop) are in the README and in the run 13 record, and the tables on this page have not yet been refreshed from it.
+The figures on this page come from the sign-off databases of run 15, the clean rebuild of both revisions that was signed off, and each table names the command or record that gives it.
 
 Outline
 -------
@@ -143,7 +143,7 @@ Clocks
 
 Both clocks are taken straight from the pins, and no divided or generated clock leaves the block. The two domains meet only in the block's own synchronizers, so the chip needs no phase relation between them.
 
-The insertion delays below were measured by ``make clock-report`` on the final databases of run 10 (build/carina_lrt/final.odb) and run 11 (build/carina_lrt_revb/final.odb). Latency is counted from an ideal edge at the clock pin to the rising edge at each sink, without the 5% derates, as the Liberty models count it. Registers are the flip-flops' clock pins, and memories are the clock pins of the seven SRAM macros. Skew is the spread between the earliest and the latest sink of a row, and the register row gives the skew of the clock. The memories are clocked ahead of the flip-flops on purpose, to give their read paths time.
+The insertion delays below were measured by ``make clock-report`` on the final databases of run 15 (build/carina_lrt/final.odb and build/carina_lrt_revb/final.odb). Latency is counted from an ideal edge at the clock pin to the rising edge at each sink, without the 5% derates, as the Liberty models count it. Registers are the flip-flops' clock pins, and memories are the clock pins of the seven SRAM macros. Skew is the spread between the earliest and the latest sink of a row, and the register row gives the skew of the clock. The memories are clocked ahead of the flip-flops on purpose, to give their read paths time. The eight forward-select registers of the site banks are also clocked about 0.5 ns ahead of their neighbours on purpose, and they are among the earliest registers of each core_clk row.
 
 .. list-table::
    :header-rows: 1
@@ -162,109 +162,109 @@ The insertion delays below were measured by ``make clock-report`` on the final d
      - core_clk
      - registers
      - 10,067
-     - 2.473
-     - 2.696
-     - 2.944
-     - 0.471
+     - 1.650
+     - 2.251
+     - 2.504
+     - 0.854
    * - A
      - slow
      - core_clk
      - memories
      - 11
-     - 2.169
-     - 2.263
-     - 2.324
-     - 0.155
+     - 1.781
+     - 1.824
+     - 1.882
+     - 0.101
    * - A
      - slow
      - hclk
      - registers
      - 101
-     - 0.731
+     - 0.665
+     - 0.694
+     - 0.735
+     - 0.070
+   * - A
+     - fast
+     - core_clk
+     - registers
+     - 10,067
      - 0.759
-     - 0.815
-     - 0.084
-   * - A
-     - fast
-     - core_clk
-     - registers
-     - 10,067
-     - 1.145
-     - 1.250
-     - 1.362
-     - 0.216
+     - 1.038
+     - 1.153
+     - 0.394
    * - A
      - fast
      - core_clk
      - memories
      - 11
-     - 1.008
-     - 1.053
-     - 1.080
-     - 0.072
+     - 0.822
+     - 0.845
+     - 0.868
+     - 0.045
    * - A
      - fast
      - hclk
      - registers
      - 101
-     - 0.345
-     - 0.360
-     - 0.393
-     - 0.048
+     - 0.316
+     - 0.328
+     - 0.349
+     - 0.033
    * - B
      - slow
      - core_clk
      - registers
      - 10,067
-     - 2.585
-     - 2.771
-     - 2.896
-     - 0.311
+     - 1.761
+     - 2.334
+     - 2.450
+     - 0.689
    * - B
      - slow
      - core_clk
      - memories
      - 11
-     - 2.196
-     - 2.354
-     - 2.473
-     - 0.278
+     - 1.743
+     - 1.905
+     - 1.965
+     - 0.223
    * - B
      - slow
      - hclk
      - registers
      - 101
-     - 0.753
-     - 0.775
-     - 0.812
-     - 0.059
+     - 0.722
+     - 0.748
+     - 0.818
+     - 0.096
    * - B
      - fast
      - core_clk
      - registers
      - 10,067
-     - 1.198
-     - 1.283
-     - 1.362
-     - 0.164
+     - 0.810
+     - 1.076
+     - 1.136
+     - 0.326
    * - B
      - fast
      - core_clk
      - memories
      - 11
-     - 1.035
-     - 1.094
-     - 1.144
-     - 0.109
+     - 0.824
+     - 0.881
+     - 0.899
+     - 0.075
    * - B
      - fast
      - hclk
      - registers
      - 101
-     - 0.360
-     - 0.371
-     - 0.390
-     - 0.030
+     - 0.347
+     - 0.362
+     - 0.396
+     - 0.049
 
 The SDC drives each clock pin from an sg13g2_buf_4. Sign-off counts that driver's delay, while these figures and the Liberty models leave it out, so that the chip's own clock driver takes its place.
 
@@ -319,7 +319,7 @@ The block's constraints are flow/constraints/carina_lrt.sdc, read in the mode th
 
 Each budget is an external delay counted from the clock's mean arrival at the block's registers rather than from the clock pin. The SDC takes that arrival from the register nearest the mean, whose late arrival sets the max delays and whose early arrival sets the min delays. An input with a 3.3 ns budget may therefore arrive up to 3.3 ns after that register's clock edge, and the block drives an output at least 3.3 ns before the next one. A chip that balances its own registers to the block's mean insertion delay gets the budgets as written.
 
-The stand-alone SDCs of the hand-off (carina_lrt_func_slow.sdc and so on) carry these offsets as numbers, one file for each mode and corner, because the arrivals differ by corner. They source no file. In them the input delays are the budget plus the offset, and the output delays the budget less the offset. At the slow corner in functional mode, run 10's revision A gave the same port slacks with its stand-alone SDC as with the sign-off SDC, within 0.1 ps. The offsets below are read from those files.
+The stand-alone SDCs of the hand-off (carina_lrt_func_slow.sdc and so on) carry these offsets as numbers, one file for each mode and corner, because the arrivals differ by corner. They source no file. In them the input delays are the budget plus the offset, and the output delays the budget less the offset. At the slow corner in functional mode, run 10's revision A gave the same port slacks with its stand-alone SDC as with the sign-off SDC, within 0.1 ps (not repeated on run 15). The offsets below are read from run 15's files, as the delays of pix_data[0] and ahb_addr[0] less their budgets.
 
 .. list-table::
    :header-rows: 1
@@ -330,35 +330,35 @@ The stand-alone SDCs of the hand-off (carina_lrt_func_slow.sdc and so on) carry 
      - hclk late / early (ns)
    * - A
      - slow
-     - 3.113 / 2.817
-     - 1.089 / 0.986
+     - 2.579 / 2.333
+     - 1.008 / 0.911
    * - A
      - typical
-     - 2.004 / 1.813
-     - 0.686 / 0.621
+     - 1.665 / 1.506
+     - 0.635 / 0.574
    * - A
      - fast
-     - 1.389 / 1.257
-     - 0.461 / 0.418
+     - 1.150 / 1.041
+     - 0.425 / 0.384
    * - B
      - slow
-     - 3.198 / 2.893
-     - 1.117 / 1.010
+     - 2.684 / 2.428
+     - 1.106 / 1.001
    * - B
      - typical
-     - 2.061 / 1.865
-     - 0.701 / 0.634
+     - 1.731 / 1.566
+     - 0.692 / 0.626
    * - B
      - fast
-     - 1.430 / 1.294
-     - 0.473 / 0.428
+     - 1.195 / 1.081
+     - 0.466 / 0.421
 
 Liberty models
 --------------
 
-A Liberty model is written for each revision at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners, each in an OpenROAD session of its own, from the routed database and its extracted parasitics scaled as sign-off scales them (1.12 at slow, 0.88 at fast). Each model holds setup and hold arcs for the inputs, clock-to-output arcs over loads of 1 fF to 1.2 pF for the outputs, and the minimum and maximum clock tree delay of each clock pin. It carries no derate, no clock uncertainty and no port budget, which the chip applies with its own constraints. VDD and VSS appear as input pins with no arcs and can be left unconnected in a netlist.
+A Liberty model is written for each revision at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners, each in an OpenROAD session of its own, from the routed database and its extracted parasitics scaled as sign-off scales them (1.12 at slow, 0.88 at fast). Each model holds setup and hold arcs for the inputs, clock-to-output arcs over loads of 1 fF to 1.2 pF for the outputs, and the minimum and maximum clock tree delay of each clock pin. It carries no derate, no clock uncertainty and no port budget, which the chip applies with its own constraints. VDD and VSS appear as input pins with no arcs and can be left unconnected in a netlist. The capacitance given on each output pin is the block's own wire from the output buffer to the pin (up to a few fF), which a timer adds to the chip's load when it reads the clock-to-output tables.
 
-``make check-liberty`` and ``make check-liberty-revb`` compare three arcs of each model (the setup of pix_data[0], the clock-to-output of tag_valid and that of ahb_readyout at 20 fF) with the timer on the routed database at the same corner, within 5 ps. ``make check-liberty-selftest`` shows that an altered arc, a missing arc, an unreadable line and a missing file each fail the check.
+``make check-liberty`` and ``make check-liberty-revb`` compare three arcs of each model (the setup of pix_data[0], the clock-to-output of tag_valid and that of ahb_readyout at 20 fF) with the timer on the routed database at the same corner, within 5 ps. On run 15 every arc agreed within 1 ps on both revisions at all three corners. ``make check-liberty-selftest`` shows that an altered arc, a missing arc, an unreadable line and a missing file each fail the check.
 
 Resets
 ------
@@ -385,7 +385,7 @@ In functional mode scan_en and test_mode must be held at 0. For scan shift the c
      - hclk
      - 101
 
-The chain lengths are those that ``make check-final-revb`` counted on run 11's revision B.
+The chain lengths are those that ``make scan-sim-final`` and ``make scan-sim-final-revb`` shifted through on run 15's final netlists.
 
 Power
 -----
@@ -402,19 +402,23 @@ Sign-off measured these figures on the typical workload of the testbench. They a
      - revision B
      - source
    * - power on the workload
-     - 71.96 mW
-     - 71.61 mW
+     - 70.29 mW
+     - 70.29 mW
      - runs/signoff.csv (power_mw)
    * - average current per rail
-     - 60 mA
-     - 60 mA
+     - 59 mA
+     - 59 mA
      - power over 1.2 V
-   * - static IR drop, worst rail
-     - 0.057% (0.68 mV)
-     - passed, figure not recorded
-     - run 10 record (Corner factors, solver magnitude and bank registers)
+   * - static IR drop, VSS
+     - 0.120% (1.44 mV)
+     - 0.074% (0.88 mV)
+     - sign-off ir, run 15
+   * - static IR drop, VDD
+     - 0.072% (0.87 mV)
+     - 0.069% (0.83 mV)
+     - sign-off ir, run 15
 
-The IR drop is measured from the TopMetal1 pins with every pin shape held at the supply, and the limit is 3% (36 mV) per rail. Revision A's own drop therefore leaves 2.94% (35.3 mV) of each rail's budget for the chip's grid down to the block's pins.
+The IR drop is measured from the TopMetal1 pins with every pin shape held at the supply, and the limit is 3% (36 mV) per rail. Revision A's worst rail (VSS) therefore leaves 2.88% (34.6 mV) of its budget for the chip's grid down to the block's pins, and revision B's leaves 2.93% (35.1 mV).
 
 Routing over the block
 ----------------------

@@ -607,7 +607,7 @@ Setup uncertainty is 250 ps and hold uncertainty 50 ps. Timing is met at the slo
    * - 2P read data to register
      - 8.333 - 6.6 x 1.05 - 0.25 = 1.15 ns for setup and wire, so the registers sit at the macro pins and the macro clocks may arrive early
    * - site read-modify-write loop
-     - register, 3-to-1 mux, 24-bit add and write-data setup in 8.333 ns
+     - register, 3-to-1 mux, 24-bit add and write-data setup in 8.333 ns, with the four forward-select registers of each bank clocked at least 0.4 ns early, because each drives all 64 mux bits
    * - pix_* to S1
      - 8.333 - 3.3 - 0.25 = 4.78 ns
    * - S5 to tag_*
@@ -623,4 +623,4 @@ Setup uncertainty is 250 ps and hold uncertainty 50 ps. Timing is met at the slo
 
 Multicycle paths are not used. Any that remains within one clock has a proof or a testbench assertion beside it.
 
-Extracted capacitance is scaled by 1.12 at the slow corner and by 0.88 at the fast corner, and the flow's estimates at placement, clock tree and global route carry the same factors. The tree stage repairs setup to a 0.15 ns margin and hold to 0.03 ns. Global route reads about 0.6 ns pessimistic against the routed and extracted layout, so it repairs to 0.05 ns by sizing, and revision B also by buffering. The ECO on the routed database sizes to a 0.1 ns margin.
+Extracted capacitance is scaled by 1.12 at the slow corner and by 0.88 at the fast corner, and the flow's estimates at placement, clock tree and global route carry the same factors. The tree stage repairs setup to a 0.15 ns margin and hold to 0.03 ns. Global route reads about 0.6 ns pessimistic against the routed and extracted layout, so it repairs to 0.05 ns by sizing and then by buffering. The ECO on the routed database sizes to a 0.1 ns margin.

@@ -172,6 +172,24 @@ uncertainty. Area is placed standard-cell area without the macros.
      - 0
      - not run
      - not read
+   * - :doc:`r15_clean_signoff`, revision A
+     - b296f93, sign-off at e4b2559
+     - GDS, sign-off, release
+     - +0.131 (sign-off)
+     - 0
+     - +0.036
+     - 0
+     - 0 (router), 0 in the kit's main deck
+     - 1,493,170
+   * - :doc:`r15_clean_signoff`, revision B
+     - b296f93, sign-off at e4b2559
+     - GDS, sign-off, release
+     - +0.105 (sign-off)
+     - 0
+     - +0.045
+     - 0
+     - 0 (router), 0 in the kit's main deck
+     - 1,513,900
 
 Hold in runs 2, 3, 4 and 6 is reported before the clock tree and before any
 hold repair, so its negative figures are expected at that stage. The DRC count is the
