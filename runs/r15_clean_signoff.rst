@@ -137,5 +137,11 @@ clock buffer.
 Release
 -------
 
-``signoff run --release`` ran on both levels from commit 74ac324 on this
-run's databases, with the results given in the README.
+``signoff run --release`` ran on both levels from commit 74ac324 (the views,
+an empty signoff/pending and this run's runs/signoff.csv) on this run's
+databases, the two levels side by side at seven jobs each::
+
+    SIGNOFF PASS carina_lrt: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS carina_lrt_revb: 32 passed; not applicable: levels, faults
+
+This is release 1.0.

@@ -13,7 +13,7 @@ project's own OpenROAD stages to GDS, in two revisions from one netlist.
 
 ![Revision A floorplan](runs/carina_lrt_floorplan.png)
 
-Revision A as routed in run 13: the four site-bank macros in rows along the
+Revision A as routed in run 15: the four site-bank macros in rows along the
 north and south edges with their pins facing the middle band, the tile buffer
 at the north-east corner and the two FFT banks at the east end of the south
 row. Each unit's registers are coloured, the other cells are grey. The routed
@@ -22,35 +22,32 @@ runs/carina_lrt_revb_final.png.
 
 ## Status
 
-Run 13 rebuilt both levels from a fresh clone of commit 585f41f, with an
-empty build folder, and `make signoff` judged them at commit 52c9bd2 (the
-ECO of 47c3bd2, the hand-off views of 37e39a7). runs/signoff.csv comes from
-that run, and runs/r13_clean_rebuild.rst gives its stage times.
+Both revisions are signed off. Run 15 rebuilt both levels to GDS and their
+hand-off views from a fresh clone of commit b296f93 with an empty build
+folder, and `make signoff` at commit e4b2559 (the same stage inputs, with the
+rebuilt views committed) judged them. runs/r15_clean_signoff.rst gives the
+stage times, and runs/signoff.csv comes from that run.
 
-- Revision A is signed off: SIGNOFF PASS, with setup +0.125 ns and hold
-  +0.027 ns (fast corner).
-- Revision B is not signed off: SIGNOFF OPEN, with setup -0.161 ns at the
-  slow corner on six endpoints of the site banks' forwarding adders. Every
-  other check passes, electrical included, and hold is +0.031 ns.
-- The project's own checks, run on the same databases, pass except
-  check-liberty-revb, which finds revision B's slow model 6.4 ps off the
-  timer on one AHB arc (tolerance 5 ps, listed in signoff/pending). check-final
-  first failed on the grid's Metal4 straps; it now expects them (see Open).
-  Inside `make signoff` the checks' own make rebuilt revision A because of a
-  doubled DONT_USE_CELLS in its hashes, and was stopped
-  (runs/r13_clean_rebuild.rst). The rebuild gave byte-identical views, the
-  Makefile is fixed, and the checks were rerun with make told not to remake
-  the databases.
+- Revision A: SIGNOFF PASS, setup +0.131 ns (slow), hold +0.036 ns (fast).
+- Revision B: SIGNOFF PASS, setup +0.105 ns (slow), hold +0.045 ns (fast).
+- Every check of the project's own passed in the same `make signoff`:
+  check-final on both levels, scan shift through all nine chains of both
+  final netlists, the four-state reset simulation, the reset-domain check,
+  the fit time, check-liberty on both levels at three corners, the mutant
+  proof, and the self-test of each.
+- signoff/pending is empty.
 
-Release 1.0 was run as `signoff run --release` on both levels from commit
-ea9163a, on run 13's databases. Revision A printed SIGNOFF PASS (31 passed),
-but it ran while the checks above were rewriting revision A's files with an
-identical rebuild, so it is not claimed as a clean release. Revision B printed
-SIGNOFF FAIL (slack, and the record a release needs), as expected with setup
-open.
+Release 1.0 is commit 74ac324. `signoff run --release` on run 15's databases
+gave SIGNOFF PASS on both levels (31 checks passed on revision A, 32 on
+revision B), with nothing open. Later commits change only documents and run
+records.
 
-CI's last run on a clean clone (commit 5c3e672) took 944 s, under the
-20-minute aim. Its time by step was not measured.
+`make ci` now runs the sources' sign-off and the placement side by side on
+seven threads each. A local `.ci/run` on a fresh clone of 74ac324 with an
+empty HOME passed in 1,254 s, while both release runs shared the machine. The
+last landing's CI, with the two steps one after the other, took 1,398 s.
+Placement (about 550 s) and the mutant runs of the sources' sign-off (about
+330 s) are the longest steps, and neither can go without losing a check.
 
 ## RTL freeze
 
@@ -69,13 +66,13 @@ That is a synthesis setting, not an RTL change.
 
 ## Targets
 
-Figures come from run 13 and its sign-off (commit 52c9bd2), unless a row
-names another source.
+Figures come from run 15 and its sign-off (build of commit b296f93, `make signoff`
+at e4b2559), unless a row names another source.
 
 | target | specification | revision A | revision B | source |
 |---|---|---|---|---|
-| core clock | 120 MHz at slow, 1.08 V, 125 C, 5% OCV, 250 ps setup uncertainty | +0.125 ns | -0.161 ns (open) | sign-off slack |
-| hold | slow and fast, 50 ps uncertainty | +0.027 ns (fast) | +0.031 ns (fast) | sign-off slack |
+| core clock | 120 MHz at slow, 1.08 V, 125 C, 5% OCV, 250 ps setup uncertainty | +0.131 ns | +0.105 ns | sign-off slack |
+| hold | slow and fast, 50 ps uncertainty | +0.036 ns (fast) | +0.045 ns (fast) | sign-off slack |
 | fabric clock and scan shift | 50 MHz, asynchronous; shift at 25 MHz | met | met | sign-off slack, both modes |
 | port budgets | pixel in 3.3 ns, tag out 3.3 ns, AHB 10 ns | met | met | sign-off sdc and slack |
 | modes | functional and scan shift, full scan, clock gating | 9 chains, every flop scanned | same chains | `make scan-sim-final scan-sim-final-revb` |
@@ -85,11 +82,11 @@ names another source.
 | FFT time per tile | about 11,000 cycles | 10,797 | same netlist | bench |
 | size | about 31,000 cells (62,000 locked) | 73,874 logic cells, 148,049 with buffers and ties | same netlist | sign-off size |
 | outline | about 2:1, 46% utilization; die 4.10 to 4.26 mm2 | 2,878.08 x 1,451.52 um, 4.178 mm2 | 2,878.08 x 1,307.88 um, 3.764 mm2 (3.66 to 3.85) | sign-off goals |
-| utilization (standard cells in the free core) | 46% (A), about 55% (B) | 46.4% | 53.8% | `make check-final check-final-revb` |
+| utilization (standard cells in the free core) | 46% (A), about 55% (B) | 46.1% | 53.5% | `make check-final check-final-revb` |
 | pins | west and east in the northern four fifths, AHB and irq north, scan south; B keeps A's positions | in their windows | north, west and east pins at A's distances, south pins on the new edge | `make check-final-revb`, pin tables in views/ |
-| layers | signals Metal1 to Metal5; grid on Metal5 and TopMetal1; TopMetal2 free | signals Metal2 to Metal5; grid Metal1, Metal4, Metal5, TopMetal1 | same | sign-off routing, check-final (open) |
-| static IR drop | 3% per rail | 0.074% (VDD), 0.070% (VSS) | 0.075% (VSS), 0.073% (VDD) | sign-off ir |
-| power on the workload | reported | 71.85 mW at typical | 72.18 mW at typical | sign-off power |
+| layers | signals Metal1 to Metal5; grid on Metal5 and TopMetal1; TopMetal2 free | signals Metal2 to Metal5; grid Metal1, Metal4, Metal5, TopMetal1 | same | sign-off routing, check-final (Metal4 straps are a departure, see Open) |
+| static IR drop | 3% per rail | 0.120% (VSS), 0.072% (VDD) | 0.074% (VSS), 0.069% (VDD) | sign-off ir |
+| power on the workload | reported | 70.29 mW at typical | 70.29 mW at typical | sign-off power |
 | electrical | Liberty's slew, capacitance and fanout | met | met | sign-off electrical |
 | DRC and LVS | kit's deck, no waiver | clean | clean | sign-off drc, lvs (extra rules not run) |
 | line and branch coverage | 90% | 99.5%, 99.1% | same bench | sign-off coverage |
@@ -107,11 +104,23 @@ Closed:
   rose from 0.057% (run 10) to 0.074% on revision A.
 - Revision B's electrical check: the ECO sizes up drivers within 10% of a slew
   or capacitance limit on the extracted parasitics and buffers memory outputs
-  near their limit. Run 13 passes electrical on both levels.
-- Margins: the ECO repairs hold to 0.05 ns on sign-off's parasitics (9 hold
-  buffers on A, 2 on B) and setup to 0.1 ns by sizing, and global route now
-  buffers for setup on both levels (123 buffers on A). Sign-off hold rose from
-  +0.004 to +0.027 ns on A and from +0.014 to +0.031 ns on B.
+  near their limit. Run 15 passes electrical on both levels.
+- Revision B's setup (-0.161 ns in run 13). Each site bank's four forward-select
+  registers drive all 64 bits of its forward mux, so their own fan-out tree
+  took 0.57 ns of the worst path. The tree stage now clocks them 0.45 to
+  0.70 ns ahead of their leaves (useful skew, with several nanoseconds to spare
+  on their inputs), and the tree buffers every 200 um instead of 100 um, which
+  took the mean flop latency at slow from 3.4 to 2.9 ns and with it the derate
+  on the divergent part (runs/r14_shallow_tree.rst). The banks then left the
+  worst paths. In run 15 revision B's worst path was the solver's at global
+  route (-0.209 ns, against -0.187 ns on the banks in run 13) and once routed
+  (-0.613 ns, a nor2_1 and an a22oi_1 on long nets), and the ECO's sizing took
+  it to +0.105 ns, which sign-off repeats. On the final database the flow reads
+  the banks' forwarding paths at +0.114 ns (bank 0) and +0.183 ns (bank 1).
+- Margins at sign-off: setup +0.131 ns (A) and +0.105 ns (B), hold +0.036 ns
+  and +0.045 ns. The ECO repairs hold to 0.05 ns on sign-off's parasitics
+  (9 hold buffers on each level) and setup to 0.1 ns by sizing (3 gates on A,
+  25 on B). Global route buffers for setup (147 buffers on A, 119 on B).
 - Control mutant 108 is caught by the fft_origins run, which ends with a
   memory test on the last edge of an FFT. Mutant 105 is proved to change no
   output of peak_search under its harness's input assumptions
@@ -127,32 +136,20 @@ Closed:
   fast, stand-alone SDC per mode and corner and a pin table. LEF, Liberty and
   pin tables are committed in views/ and held equal to the built ones by
   sign-off ([[rebuilt]]). `make check-liberty check-liberty-revb` compares each
-  model with the timer on the routed database within 5 ps.
+  model with the timer on the routed database within 5 ps, and every arc agrees
+  within 1 ps on run 15. It now reads each clock-to-output table at the
+  external load plus the output pin's own capacitance, as a timer reading the
+  model does; read at the external load alone, revision B's ahb_readyout had
+  been 6.4 ps under the timer in run 13.
+- doc/integration.rst gives run 15's clock insertion delays (`make
+  clock-report`), port offsets, chain lengths, power and IR drop.
 
 Open:
-- Revision B setup, -0.161 ns at slow on six endpoints (u_bank0 and u_bank1
-  sel_wdata to fwd1_data, the forwarding adder beside each bank). The launch
-  clock arrives at 3.207 ns (late) and the capture clock at 2.856 ns (early).
-  Of that 0.351 ns, 0.167 ns comes back as pessimism removal, and the rest is
-  mostly the 5% derate on the divergent part of a tree with about 3 ns of
-  insertion delay (nominal skew 0.048 ns). Three attempts missed it: setup
-  buffering at global route (-0.187 ns there), ECO sizing (-0.491 to
-  -0.161 ns), and ECO buffering, which stops on the routed database (RSZ-0074).
-  The next step is the clock tree: a shallower tree for core_clk (it has about
-  20 buffer levels), and each bank's select and forwarding registers on one
-  leaf cluster, so that the divergent part shrinks. On revision A the same
-  arithmetic costs 0.10 ns net on its worst path.
 - The grid departs from the specification's layers (Metal5 and TopMetal1).
   The core grid reaches its Metal5 straps through Metal4 straps under the
   TopMetal1 straps, because Metal1 and Metal5 both run horizontally and pdngen
-  builds no stack through a grid layer. check-final and check-floorplan now
-  expect Metal1, Metal4, Metal5 and TopMetal1; in run 13 they still expected
-  Metal1, Metal5 and TopMetal1 and failed on both levels.
-- check-liberty-revb: revision B's slow Liberty model gives ahb_readyout's
-  clock-to-output 6.4 ps (rise) and 5.8 ps (fall) above the timer on the
-  routed database, against a 5 ps tolerance. The typical and fast models and
-  all of revision A's agree.
-- The figures in doc/integration.rst are still those of runs 10 and 11.
+  builds no stack through a grid layer. check-final and check-floorplan
+  expect Metal1, Metal4, Metal5 and TopMetal1, and pass on run 15.
 - The kit's extra DRC rules are not run (decks.extra_rules = false, as the
   release does above 10,000 cells). On run 9 one ran over two hours.
 - The locked cells limit (62,000) is twice the statement of work's "about
@@ -181,7 +178,7 @@ $PYTHON_EXE, and the IHP SG13G2 PDK in $PDK_ROOT.
 | `make cts grt route final gds` | clock tree, global route, detailed route with fill and antenna repair, ECO and GDS of revision A |
 | `make gds-revb` | the same for revision B, from revision A's netlist and pin positions |
 | `make handoff handoff-revb` | the hand-off views of each level in build/, and `make views` copies LEF, Liberty and pin table into views/ |
-| `make signoff` | both levels to GDS and their views, `signoff run --record` on each, the testbench run and every check of the project's own; run 13 took about four hours from an empty build folder on 15 cores |
+| `make signoff` | both levels to GDS and their views, `signoff run --record` on each, the testbench run and every check of the project's own; run 15 took 6,010 s to build both levels and their views from an empty build folder on 15 cores, and 2,034 s for the sign-off runs and checks |
 | `make check-final check-final-revb` | utilization, outline, macros, keep-outs and pin windows of the finished layouts, and revision B's pins against revision A's |
 | `make scan-sim-final scan-sim-final-revb` | scan shift through every chain of each finished netlist |
 | `make reset-sim reset-domains fit-time` | the four-state reset simulation, the reset-domain check of the RTL and the fit time against the plan (each with a `-selftest` target that must fail on a bad input) |
