@@ -34,7 +34,7 @@ stage times, and runs/signoff.csv comes from that run.
   check-final on both levels, scan shift through all nine chains of both
   final netlists, the four-state reset simulation, the reset-domain check,
   the fit time, check-liberty on both levels at three corners, the mutant
-  proof, and the self-test of each.
+  proof, and their self-tests.
 - signoff/pending is empty.
 
 Release 1.0 is commit 74ac324. `signoff run --release` on run 15's databases
@@ -46,8 +46,9 @@ records.
 seven threads each. A local `.ci/run` on a fresh clone of 74ac324 with an
 empty HOME passed in 1,254 s, while both release runs shared the machine. The
 last landing's CI, with the two steps one after the other, took 1,398 s.
-Placement (about 550 s) and the mutant runs of the sources' sign-off (about
-330 s) are the longest steps, and neither can go without losing a check.
+Placement (about 550 s) and the sources' sign-off (about 330 s, mutants the
+longest part) are the longest steps, now overlapped, and neither can go
+without losing a check.
 
 ## RTL freeze
 
