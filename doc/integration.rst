@@ -356,7 +356,7 @@ The stand-alone SDCs of the hand-off (carina_lrt_func_slow.sdc and so on) carry 
 Liberty models
 --------------
 
-A Liberty model is written for each revision at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners, each in an OpenROAD session of its own, from the routed database and its extracted parasitics scaled as sign-off scales them (1.12 at slow, 0.88 at fast). Each model holds setup and hold arcs for the inputs, clock-to-output arcs over loads of 1 fF to 1.2 pF for the outputs, and the minimum and maximum clock tree delay of each clock pin. It carries no derate, no clock uncertainty and no port budget, which the chip applies with its own constraints. VDD and VSS appear as input pins with no arcs and can be left unconnected in a netlist. The capacitance given on each output pin is the block's own wire from the output buffer to the pin (up to a few fF), which a timer adds to the chip's load when it reads the clock-to-output tables.
+A Liberty model is written for each revision at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners, each in an OpenROAD session of its own, from the routed database and its extracted parasitics scaled as sign-off scales them (1.12 at slow, 0.88 at fast). Each model holds setup and hold arcs for the inputs, clock-to-output arcs over loads of 1 fF to 1.2 pF for the outputs, and the minimum and maximum clock tree delay of each clock pin. It carries no derate, no clock uncertainty and no port budget, which the chip applies with its own constraints. VDD and VSS appear as input pins with no arcs and can be left unconnected in a netlist. The capacitance given on each output pin is the block's own wire from the output buffer to the pin (up to a few fF), which a timer adds to the chip's load when it reads the clock-to-output tables. The clock-to-output arcs include the block's own clock insertion delay, which the model also gives as its clock tree paths, so the chip must time the block with propagated clocks. With an ideal clock OpenSTA takes that insertion delay off again (revision B's ahb_readyout at slow read 1.206 ns with an ideal hclk against 2.024 ns propagated, in a stand-alone run on the run 15 model).
 
 ``make check-liberty`` and ``make check-liberty-revb`` compare three arcs of each model (the setup of pix_data[0], the clock-to-output of tag_valid and that of ahb_readyout at 20 fF) with the timer on the routed database at the same corner, within 5 ps. On run 15 every arc agreed within 1 ps on both revisions at all three corners. ``make check-liberty-selftest`` shows that an altered arc, a missing arc, an unreadable line and a missing file each fail the check.
 
