@@ -43,9 +43,10 @@ revision B), with nothing open. Later commits change only documents and run
 records.
 
 `make ci` now runs the sources' sign-off and the placement side by side on
-seven threads each. A local `.ci/run` on a fresh clone of 74ac324 with an
-empty HOME passed in 1,254 s, while both release runs shared the machine. The
-last landing's CI, with the two steps one after the other, took 1,398 s.
+seven threads each. A local `.ci/run` on a fresh clone of 43a09c3 with an
+empty HOME passed in 1,022 s on an otherwise idle machine (1,254 s on 74ac324
+while both release runs shared it). The last landing's CI, with the two steps
+one after the other, took 1,398 s.
 Placement (about 550 s) and the sources' sign-off (about 330 s, mutants the
 longest part) are the longest steps, now overlapped, and neither can go
 without losing a check.
