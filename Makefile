@@ -89,10 +89,12 @@ $(BUILD_DIR)/4_pdn.odb: $(BUILD_DIR)/4_pdn.hash
 pdn: $(BUILD_DIR)/4_pdn.odb
 
 PLACE_SETTINGS = PLACE_DENSITY PORT_BUFFER_CELL SLEW_MARGIN_PCT CAP_MARGIN_PCT PLACE_REPAIR_TIMING SCAN_CORE_CHAINS SCAN_HOST_CHAINS DONT_USE_CELLS IO_PLACER_H IO_PLACER_V \
-  MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER SPARE_GRID SPARE_UNITS SPARE_CELLS SPARE_CONTROL_EXTRA SPARE_TIE_FANOUT SPARE_EDGE_UM \
+  SPARE_GAP_UM
+PLACE_SCRIPTS = flow/scripts/place.tcl flow/scripts/spares.tcl flow/scripts/scan_stitch.tcl
 
 $(BUILD_DIR)/5_place.hash: $(BUILD_DIR)/4_pdn.odb FORCE
-	$(call input_hash,$< flow/scripts/place.tcl flow/scripts/scan_stitch.tcl $(COMMON_SCRIPTS),$(PLACE_SETTINGS))
+	$(call input_hash,$< $(PLACE_SCRIPTS) $(COMMON_SCRIPTS),$(PLACE_SETTINGS))
 
 $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/5_place.hash
 	$(call openroad_stage,place)
@@ -108,6 +110,17 @@ check-floorplan-selftest: $(BUILD_DIR)/5_place.odb
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# spare cells against the placement's insertion record
+.PHONY: check-spares check-spares-selftest
+$(BUILD_DIR)/5_place_spares.txt: $(BUILD_DIR)/5_place.odb
+	@test -s $@
+
+check-spares: $(BUILD_DIR)/5_place.odb $(BUILD_DIR)/5_place_spares.txt
+	CHECK_ODB=$< SPARE_RECORD=$(BUILD_DIR)/5_place_spares.txt $(OPENROAD) flow/check_spares.tcl
+
+check-spares-selftest: $(BUILD_DIR)/5_place.odb $(BUILD_DIR)/5_place_spares.txt
+	CHECK_ODB=$< SPARE_RECORD=$(BUILD_DIR)/5_place_spares.txt $(OPENROAD) flow/check_spares_selftest.tcl
 
 # constraints, macros and supplies of the placed design, in each mode
 check-placed: $(BUILD_DIR)/5_place.odb

@@ -65,6 +65,24 @@ export PORT_BUFFER_CELL = sg13g2_buf_4
 export SLEW_MARGIN_PCT = 10
 export CAP_MARGIN_PCT = 10
 export PLACE_REPAIR_TIMING = 1
+
+# spare cells
+# An 8 x 4 grid of groups over the core, and more groups on the flops of the control units, each
+# split along its longer side. Every group holds every kind of cell. doc/plan.rst gives the mix.
+export SPARE_GRID = 8 4
+export SPARE_UNITS = ahb u_ahb.* 2 hclk cdc u_cdc.* 1 core_clk regs u_regs.* 3 core_clk \
+  solver u_solver.* 2 core_clk scan g_scan* 1 core_clk fft u_fft.* 2 core_clk tags u_tags.* 2 core_clk \
+  peak u_peak.* 1 core_clk front u_front.* 1 core_clk tile u_tile.* 1 core_clk
+export SPARE_CELLS = sg13g2_sdfrbpq_1 sg13g2_mux2_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 \
+  sg13g2_inv_1 sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_nand3_1 sg13g2_xor2_1 sg13g2_buf_2 sg13g2_buf_8 \
+  sg13g2_dlygate4sd3_1 sg13g2_antennanp sg13g2_antennanp
+export SPARE_CONTROL_EXTRA = sg13g2_sdfrbpq_1 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1
+export SPARE_TIE_FANOUT = 8
+export SPARE_EDGE_UM = 40
+export SPARE_GAP_UM = 0.96
+# every row point lies within this distance of a spare of each kind (flow/check_spares.tcl)
+export SPARE_REACH_UM = 300
+export SPARE_SAMPLE_UM = 10
 export NUM_CORES ?= 7
 
 # clock tree

@@ -91,6 +91,9 @@ proc driving_pin {block pin_name} {
 }
 
 proc size_up {inst} {
+  if {[$inst isDoNotTouch]} {
+    return 0
+  }
   set master [$inst getMaster]
   set cell [lindex [get_lib_cells */[$master getName]] 0]
   set area [get_property $cell area]

@@ -13,6 +13,11 @@ global_placement -skip_io -density $::env(PLACE_DENSITY)
 place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance 0 -min_distance 2
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
+# spare cells
+# They are placed on legal sites and fixed before the chains are stitched, because the spare flops
+# join the chains and revision B must stitch the same flops in revision A's order.
+source flow/scripts/spares.tcl
+
 # scan chains
 source flow/scripts/scan_stitch.tcl
 place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance 0 -min_distance 2

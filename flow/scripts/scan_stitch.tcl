@@ -139,7 +139,15 @@ proc keep_stages_together {chain} {
   if {[dict exists $::first_stage [[lindex $chain end] getName]]} {
     set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
   }
-  return $chain
+
+  # A spare flop's data input is tied, so it counts as a first stage too. Spares at the tail of a
+  # chain move to its head.
+  set tail {}
+  while {[llength $chain] > 1 && [string match spare_* [[lindex $chain end] getName]]} {
+    set tail [linsert $tail 0 [lindex $chain end]]
+    set chain [lrange $chain 0 end-1]
+  }
+  return [concat $tail $chain]
 }
 
 # Revision B's netlist must stay revision A's, scan chains included, so B takes A's chain order
@@ -188,6 +196,9 @@ set order [open [stage_path 5_place_scan_order.txt] w]
 set port_index 0
 foreach {clock count} $chain_plan {
   foreach chain [planned_chains $clock $count] {
+    if {[dict exists $first_stage [[lindex $chain end] getName]]} {
+      error "scan chain $port_index ends on [[lindex $chain end] getName], a synchronizer first stage or spare"
+    }
     puts $order [list $clock {*}[lmap inst $chain {$inst getName}]]
     set net [port_net "scan_in\[$port_index\]"]
     foreach inst $chain {
