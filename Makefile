@@ -135,7 +135,7 @@ test:
 
 # The sign-off of the sources and the placement take most of the time, so they run side by side
 # on seven threads each. The sub-makes start without DONT_USE_CELLS, which the platform appends to.
-CI_CHECKS = check-placed check-floorplan check-floorplan-selftest scan-sim scan-sim-selftest reset-sim \
+CI_CHECKS = check-placed check-floorplan check-floorplan-selftest check-spares check-spares-selftest scan-sim scan-sim-selftest reset-sim \
   reset-sim-selftest reset-domains reset-domains-selftest fit-time fit-time-selftest mutant-proofs mutant-proofs-selftest
 .PHONY: ci-checks
 ci:
@@ -288,8 +288,7 @@ $(BUILD_DIR)/5_place_scan_order.txt: $(BUILD_DIR)/5_place.odb
 	@test -s $@
 
 $(REVB_DIR)/5_place.hash: $(REVB_DIR)/4_pdn.odb $(BUILD_DIR)/5_place_scan_order.txt FORCE
-	$(call input_hash,$< $(BUILD_DIR)/5_place_scan_order.txt flow/scripts/place.tcl flow/scripts/scan_stitch.tcl \
-	  $(COMMON_SCRIPTS),$(PLACE_SETTINGS))
+	$(call input_hash,$< $(BUILD_DIR)/5_place_scan_order.txt $(PLACE_SCRIPTS) $(COMMON_SCRIPTS),$(PLACE_SETTINGS))
 
 $(REVB_DIR)/5_place.odb: $(REVB_DIR)/5_place.hash
 	$(call revb_stage,place)
@@ -354,10 +353,12 @@ fit-time-selftest:
 .PHONY: check-final check-final-revb scan-sim-final scan-sim-final-revb own-checks signoff
 check-final: $(BUILD_DIR)/final.odb
 	CHECK_ODB=$< CHECK_STAGE=final $(OPENROAD) flow/check_floorplan.tcl
+	CHECK_ODB=$< SPARE_RECORD=$(BUILD_DIR)/5_place_spares.txt $(OPENROAD) flow/check_spares.tcl
 
 check-final-revb: $(REVB_DIR)/final.odb $(REVA_PINS)
 	CHECK_ODB=$< CHECK_STAGE=final REVISION=b TARGET_UTILIZATION=$(REVB_TARGET_UTILIZATION) $(OPENROAD) flow/check_floorplan.tcl
 	CHECK_ODB=$< REVA_PINS=$(REVA_PINS) $(OPENROAD) flow/check_pins_revb.tcl
+	CHECK_ODB=$< SPARE_RECORD=$(REVB_DIR)/5_place_spares.txt $(OPENROAD) flow/check_spares.tcl
 
 scan-sim-final: $(BUILD_DIR)/final.odb
 	$(SCAN_SIM) --odb $< --work $(SIM_DIR)/scan_final
@@ -366,7 +367,7 @@ scan-sim-final-revb: $(REVB_DIR)/final.odb
 	$(SCAN_SIM) --odb $< --work $(REVB_DIR)/sim/scan_final
 
 OWN_CHECKS = check-final check-final-revb scan-sim-final scan-sim-final-revb scan-sim-selftest reset-sim \
-  reset-sim-selftest reset-domains reset-domains-selftest check-floorplan-selftest check-pins-revb-selftest \
+  reset-sim-selftest reset-domains reset-domains-selftest check-floorplan-selftest check-pins-revb-selftest check-spares-selftest \
   fit-time fit-time-selftest check-liberty check-liberty-revb check-liberty-selftest mutant-proofs mutant-proofs-selftest
 
 # Every level is built to GDS and signed off, and every check runs even when an earlier one fails,
@@ -395,7 +396,8 @@ HANDOFF_CORNERS = slow typ fast
 HANDOFF_SCRIPTS = flow/scripts/handoff.tcl flow/scripts/handoff_sdc.tcl flow/scripts/handoff_layout.tcl \
   /opt/signoff/sdc.tcl
 HANDOFF_SETTINGS = $(LIBRARY_SETTINGS) TYP_LIB_FILES
-HANDOFF_VIEWS = $(DESIGN_NAME).lef $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN_NAME)_$(corner).lib) $(DESIGN_NAME)_pins.txt
+HANDOFF_VIEWS = $(DESIGN_NAME).lef $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN_NAME)_$(corner).lib) $(DESIGN_NAME)_pins.txt \
+  $(DESIGN_NAME)_spares.txt
 HANDOFF_FILES = $(HANDOFF_VIEWS) $(DESIGN_NAME).v $(DESIGN_NAME).gds \
   $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN_NAME)_$(corner).spef $(DESIGN_NAME)_func_$(corner).sdc \
   $(DESIGN_NAME)_shift_$(corner).sdc)
@@ -417,7 +419,8 @@ $(1)/handoff/$(DESIGN_NAME)_shift_%.sdc: $(1)/handoff/$(DESIGN_NAME)_%.spef
 	$(2) HANDOFF_TARGET=$(3) HANDOFF_CORNER=$$* SIGNOFF_MODE=shift $(OPENROAD) flow/scripts/handoff_sdc.tcl 2>&1 \
 	  | tee $(1)/logs/handoff_shift_$$*.log
 
-$(1)/handoff/$(DESIGN_NAME).lef $(1)/handoff/$(DESIGN_NAME).v $(1)/handoff/$(DESIGN_NAME)_pins.txt &: $(1)/handoff.hash
+$(1)/handoff/$(DESIGN_NAME).lef $(1)/handoff/$(DESIGN_NAME).v $(1)/handoff/$(DESIGN_NAME)_pins.txt \
+  $(1)/handoff/$(DESIGN_NAME)_spares.txt &: $(1)/handoff.hash
 	@mkdir -p $(1)/logs
 	$(2) HANDOFF_TARGET=$(3) $(OPENROAD) flow/scripts/handoff_layout.tcl 2>&1 | tee $(1)/logs/handoff_layout.log
 

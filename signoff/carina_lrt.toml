@@ -88,3 +88,7 @@ built = "build/carina_lrt/handoff/*.lib"
 [[rebuilt]]
 committed = "views/carina_lrt/*_pins.txt"
 built = "build/carina_lrt/handoff/*_pins.txt"
+
+[[rebuilt]]
+committed = "views/carina_lrt/*_spares.txt"
+built = "build/carina_lrt/handoff/*_spares.txt"

@@ -94,3 +94,7 @@ built = "build/carina_lrt_revb/handoff/*.lib"
 [[rebuilt]]
 committed = "views/carina_lrt_revb/*_pins.txt"
 built = "build/carina_lrt_revb/handoff/*_pins.txt"
+
+[[rebuilt]]
+committed = "views/carina_lrt_revb/*_spares.txt"
+built = "build/carina_lrt_revb/handoff/*_spares.txt"

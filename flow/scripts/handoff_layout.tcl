@@ -85,3 +85,26 @@ foreach row [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index {2 0
 }
 close $file
 puts "$table: [llength $rows] signal pins"
+
+# spare table
+set spares {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(.+)_[^_]+$} [$inst getName] -> group]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend spares [list [$inst getName] [[$inst getMaster] getName] $group [um [$box xMin]] [um [$box yMin]] \
+    [$inst getOrient]]
+}
+if {[llength $spares] == 0} {
+  error "no spare cells in [stage_path final.odb]"
+}
+set table [file join $out ${name}_spares.txt]
+set file [open $table w]
+puts $file "# $generated"
+puts $file "# name cell group x_um y_um orientation"
+foreach row [lsort -dictionary -index 0 $spares] {
+  puts $file [join $row " "]
+}
+close $file
+puts "$table: [llength $spares] spare cells"
