@@ -1,7 +1,7 @@
 Design review
 =============
 
-Rows R1 to R5, L1 to L5 and B1 to B4 came from concrete cases worked step by step through the statement of work and the plan before design work, with the plan's budgets recomputed. Each was shown with its failing case, and the plan was fixed before the specification was written. Rows N1 to N8 were found in the same way while the specification was written, by working its cycle-level rules and figures through concrete cases. Rows V1 to V7 were found later, by the testbench, its mutants and a blanking sweep of the model and the RTL. Rows N9 to N13 came from further cases worked through the plan, and each was run as a directed test or check on the design before it was changed.
+Rows R1 to R5, L1 to L5 and B1 to B4 came from concrete cases worked step by step through the statement of work and the plan before design work, with the plan's budgets recomputed. Each was shown with its failing case, and the plan was fixed before the specification was written. Rows N1 to N8 were found in the same way while the specification was written, by working its cycle-level rules and figures through concrete cases. Rows V1 to V7 were found later, by the testbench, its mutants and a blanking sweep of the model and the RTL. Rows N9 to N13 came from further cases worked through the plan, and each was run as a directed test or check on the design before it was changed. Rows S1 to S5 were found by working the spare-cell plan of release 1.1 through the flow scripts and the sign-off tool's documentation before the spares were built.
 
 .. list-table::
    :header-rows: 1
@@ -182,3 +182,28 @@ Rows R1 to R5, L1 to L5 and B1 to B4 came from concrete cases worked step by ste
      - low
      - None needed. The mutated module gives the same outputs as the original under the harness's input assumptions.
      - ``make mutant-proofs`` (k-induction, with a self-test on an observable mutant)
+   * - S1
+     - A spare flop made dont_touch with its inputs tied fails either way. With a tied clock the chain stitch stops, because the flop has no clock. Added after stitching, it is a scan flop on no chain, and a plain flop breaks full scan. A tied D also makes a flop look like a synchronizer's first stage, which must not end a chain.
+     - high
+     - Spare flops are scan flops on the local clock, inserted before stitching and clocked and stitched like the others, with D and RESET_B tied. The stitch moves spares off the end of a chain and stops if a chain still ends on a first stage.
+     - ``make check-final``, ``make check-final-revb`` (flow/check_spares.tcl) and ``make scan-sim-final``, ``make scan-sim-final-revb`` (shift through every chain)
+   * - S2
+     - Revision B runs its own scan and placement from revision A's synthesized netlist, and its frozen start is revision A's placed database. Spares added after placement, or a count that depends on the floorplan, would fail the frozen logic check and revision B's stitch in revision A's chain order.
+     - high
+     - The placement step creates the same list of groups, names, cells and clocks on both revisions, and only the positions follow each floorplan.
+     - sign-off frozen on revision B
+   * - S3
+     - A metal-only change keeps the base layers, so it can add no hold buffer and resize no gate. Release 1.0's ECO added 9 hold buffers on each revision, and on revision B it sized 25 gates for setup and 11 drivers for slew and capacitance.
+     - medium
+     - Each group holds buffers of two strengths and a delay cell, and the plan says how an antenna on a rerouted net is mended and which frozen keys the change keeps.
+     - the specification (Floorplan, Spare cells); not exercised until a metal-only change is made
+   * - S4
+     - A spare table with exact positions, committed from one build, fails its rebuilt comparison in a clean clone whose build places the spares elsewhere.
+     - medium
+     - Views and spare tables are committed from the clean build of the same stage inputs, and sign-off and the release runs run at that commit on that build.
+     - release runs
+   * - S5
+     - The spares change the placement and the clock tree, and so the chain lengths, the insertion delays and the Liberty models. A note that they change no timing would be false.
+     - low
+     - The integration notes give release 1.1's chain lengths, insertion delays and models.
+     - doc/integration.rst, figures named by run

@@ -432,6 +432,11 @@ Revision B is built from revision A's synthesized netlist without resynthesis, a
 
 The strip that revision B leaves along the south edge is 143.64 um high (38 rows) over the full width of 2,878.08 um, about 413,000 um2, and the chip places the frame-buffer controller there. When revision B is placed with its north edge where revision A's was, the chip's routes to the north, west and east pins do not change. The south pins move north with the edge and face the strip. The macros of the south half move north with the edge and keep their core coordinates.
 
+Spare cells
+-----------
+
+Both revisions carry 48 groups of spare cells for a later metal-only change (the floorplan section of the specification gives the mix and spread). The spares add no port and no pin, and they lie inside the outline, so the LEF abstract's pins and obstructions are those of a block without them. Their inputs are tied inside the block and their outputs are open, so they add no timing arc. The spare flops join the scan chains and the clock trees, which is why the chain lengths and insertion delays on this page differ from release 1.0's. views/carina_lrt/carina_lrt_spares.txt and views/carina_lrt_revb/carina_lrt_spares.txt give each spare's name, cell, group and lower-left position in um, from the final database.
+
 Hand-off views
 --------------
 

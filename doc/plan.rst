@@ -589,6 +589,75 @@ Pins
 
 West and east pins must lie in the northern four fifths of their edges in both revisions, which is 1,191 um in revision A and 1,074 um in revision B. Both windows end 830 um below the north corners. West pins face the band between the macro rows, below the north row's pin halo, which ends 11.34 + 219.77 + 40 = 271.1 um below the north edge. East pins must pass between the tile buffer's pin halo, which ends 11.34 + 191.34 + 40 = 242.7 um below the north edge, and the north halo of FFT bank 1 in its revision B place, which lies 1,342.66 - (11.34 + 191.34 + 80 + 191.34 + 10) = 858.6 um below it. In revision A the east window runs from die y 659 to 1,247 um, so the 112 east pins get about 588 um, 5.2 um apart. The north and south pins lie west of the macro rows' halos, which start 553 um from the west core edge.
 
+Spare cells
+~~~~~~~~~~~
+
+Both revisions carry spare cells, so that a functional fix after tapeout changes only the metal and via layers. A late fix in this block is most likely a register field or status bit (a flop with a mux or gate in front of it), a select or enable in a sequencer, a term of a next-state function, or an output inverted or gated. Each group holds the cells for one such fix. A metal-only change can add no cell and resize none, so the groups also hold buffers of two strengths for a rerouted net and a delay cell for hold on the changed nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - each group
+     - each control group
+     - use
+   * - sg13g2_sdfrbpq_1
+     - 1
+     - 2
+     - register bit or state flop, scan flop with reset
+   * - sg13g2_mux2_1
+     - 1
+     - 2
+     - field select, load enable
+   * - sg13g2_nand2_1, sg13g2_nor2_1
+     - 2 each
+     - 2 each
+     - enable, gating, decode
+   * - sg13g2_inv_1
+     - 2
+     - 2
+     - inverted output or condition
+   * - sg13g2_a21oi_1, sg13g2_o21ai_1
+     - 1 each
+     - 2 each
+     - next-state term
+   * - sg13g2_nand3_1
+     - 1
+     - 1
+     - state or address decode
+   * - sg13g2_xor2_1
+     - 1
+     - 1
+     - polarity, compare bit
+   * - sg13g2_buf_2, sg13g2_buf_8
+     - 1 each
+     - 1 each
+     - new net across the group's reach, or a heavy load
+   * - sg13g2_dlygate4sd3_1
+     - 1
+     - 1
+     - hold repair on a changed net
+   * - sg13g2_antennanp
+     - 2
+     - 2
+     - antenna repair beside a spare input
+   * - sg13g2_tielo, sg13g2_tiehi
+     - 5
+     - 5 or 6
+     - hold the spare inputs, at most 8 pins a tie cell
+
+Logic cells are the smallest drive, because a fix drives a few pins inside the group's reach, and a long or heavy net gets the buf_8. The delay cell adds 0.24 to 0.29 ns at the fast corner on a light load (its Liberty table at 1 to 23 fF), where hold binds.
+
+There are 48 groups. 32 lie on an 8 x 4 grid over the core, each at the nearest free row position to its grid point. The other 16 sit over the control logic, at the flops of each unit: the AHB slave (2, clocked by hclk), the bridge (1), the register file (3), the solver (2), the fit scan (1), the FFT (2), the tag pipe (2), the peak search (1), the front end (1) and the tile capture (1). A unit's flops are split into equal parts along the longer side of their spread, and a group goes to the median flop of each part. Control groups hold a second flop, mux, a21oi and o21ai. Groups are kept out of the macro halos, the pin-face blockages and a 40 um band along the core edge, where the pins and their buffers sit. Every row point lies within 300 um of a spare of every kind. The placement step computes the group positions from each revision's own floorplan and placement, while the list of groups, cells, names and clocks is the same for both.
+
+The 48 groups hold 784 spare logic cells, 96 diodes and 256 tie cells, 14,170 um2 in all. The logic cells are 1.1% of the 73,876 synthesized cells without ABC's buffers, which is the usual budget. The area raises utilization by about 0.4 points on revision A and 0.5 on revision B. The spares draw leakage only.
+
+Every spare is placed on legal sites and fixed (FIRM) after global placement, before the scan chains are stitched. Gates, diodes and tie cells are dont_touch, their inputs are tied low and their outputs are left open. Repair, the clock tree, routing and the ECO therefore leave them unsized, unmoved and unbuffered. The spare flops are scan flops on the clock of the logic around them, with D tied low and RESET_B tied high. They are not dont_touch, because a dont_touch flop stops the tree builder, so they are clocked by the tree and stitched into the chains like every other flop. A tied D makes a flop count as a synchronizer's first stage, so spare flops that would end a chain are moved to its head. The scan checks count them in every flop scanned.
+
+An antenna violation on a rerouted net is mended first by the router's layer change, as in the flow's own antenna rounds. Where that is not enough, a spare diode of the nearest group is taken off its tie and joined to the net.
+
+The metal-only change's sign-off configuration will start from this release's final database and keep base_layers, ports, pins, outline and clock_tree in its [frozen] table. Its logic is compared with the changed RTL by equivalence, not by the frozen logic key.
+
 Power grid
 ----------
 
