@@ -50,8 +50,10 @@ macro_layer = layout.layer(3, 0)
 outline_layer = layout.layer(1, 0)
 text_layer = layout.layer(4, 0)
 
+spare_layer = layout.layer(5, 0)
 top.shapes(outline_layer).insert(db.DBox(die[0], die[1], die[2], die[3]))
 counts = dict.fromkeys(layers, 0)
+spare_groups = {}
 for match in placement.finditer(components):
     name, master, x, y, orientation = match.groups()
     if master not in sizes or master.startswith("sg13g2_fill") or master.startswith("sg13g2_decap"):
@@ -63,6 +65,11 @@ for match in placement.finditer(components):
     if not master.startswith("sg13g2_"):
         top.shapes(macro_layer).insert(box)
         continue
+    spare = re.match(r"spare_(.+)_[^_]+$", name)
+    if spare:
+        group = spare_groups.setdefault(spare.group(1), db.DBox())
+        spare_groups[spare.group(1)] = group + box
+        continue
     head = name.lstrip("\\").split(".")[0].split("[")[0].split("\\")[0]
     layer = logic_layer
     for label, prefixes, colour in units:
@@ -71,6 +78,12 @@ for match in placement.finditer(components):
             counts[label] += 1
             break
     top.shapes(layer).insert(box)
+
+# spare groups, drawn larger than their single row so that they show at this scale
+for group in spare_groups.values():
+    centre = group.center()
+    half = max(group.width(), 30.0) / 2
+    top.shapes(spare_layer).insert(db.DBox(centre.x - half, centre.y - 15.0, centre.x + half, centre.y + 15.0))
 
 # legend beside the die
 text_height = (die[3] - die[1]) / 22
@@ -86,6 +99,9 @@ top.shapes(text_layer).insert(db.DText("SRAM macros", db.DTrans(die[2] + 2.4 * t
 y -= text_height * 1.6
 top.shapes(logic_layer).insert(db.DBox(die[2] + text_height, y, die[2] + 2 * text_height, y + text_height))
 top.shapes(text_layer).insert(db.DText("other cells", db.DTrans(die[2] + 2.4 * text_height, y)))
+y -= text_height * 1.6
+top.shapes(spare_layer).insert(db.DBox(die[2] + text_height, y, die[2] + 2 * text_height, y + text_height))
+top.shapes(text_layer).insert(db.DText("spare cell groups", db.DTrans(die[2] + 2.4 * text_height, y)))
 
 # drawing
 view = lay.LayoutView()
@@ -114,8 +130,9 @@ add_layer(logic_layer, "#d0d0d0", "#d0d0d0", 0)
 for label, prefixes, colour in units:
     add_layer(layers[label], colour, colour, 0)
 add_layer(macro_layer, "#404040", "#000000", 2)
+add_layer(spare_layer, "#000000", "#000000", 0)
 add_layer(text_layer, "#000000", "#000000", 0)
 view.max_hier()
 view.zoom_box(db.DBox(die[0] - 20, die[1] - 20, die[2] + text_height * 16, die[3] + 20))
 view.save_image(png_file, 1000, 400)
-print("floorplan image:", png_file, {label: count for label, count in counts.items()})
+print("floorplan image:", png_file, {label: count for label, count in counts.items()}, "spare groups", len(spare_groups))
