@@ -193,7 +193,7 @@ foreach group $groups {
       if {[dict get $loads $level] % $fanout == 0} {
         set tie_index [dict get $ties $level]
         set tie [odb::dbInst_create $spare_block [master [dict get {lo sg13g2_tielo hi sg13g2_tiehi} $level]] \
-          spare_${name}_$level$tie_index]
+          spare_${name}_tie$level$tie_index]
         set net [odb::dbNet_create $spare_block spare_${name}_$level$tie_index]
         [$tie findITerm [dict get {lo L_LO hi L_HI} $level]] connect $net
         dict set tie_net $level $net
