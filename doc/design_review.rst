@@ -1,7 +1,7 @@
 Design review
 =============
 
-Rows R1 to R5, L1 to L5 and B1 to B4 came from concrete cases worked step by step through the statement of work and the plan before design work, with the plan's budgets recomputed. Each was shown with its failing case, and the plan was fixed before the specification was written. Rows N1 to N8 were found in the same way while the specification was written, by working its cycle-level rules and figures through concrete cases. Rows V1 to V7 were found later, by the testbench, its mutants and a blanking sweep of the model and the RTL. Rows N9 to N13 came from further cases worked through the plan, and each was run as a directed test or check on the design before it was changed. Rows S1 to S5 were found by working the spare-cell plan of release 1.1 through the flow scripts and the sign-off tool's documentation before the spares were built.
+Rows R1 to R5, L1 to L5 and B1 to B4 came from concrete cases worked step by step through the statement of work and the plan before design work, with the plan's budgets recomputed. Each was shown with its failing case, and the plan was fixed before the specification was written. Rows N1 to N8 were found in the same way while the specification was written, by working its cycle-level rules and figures through concrete cases. Rows V1 to V8 were found later, by the testbench, its mutants and a blanking sweep of the model and the RTL. Rows N9 to N13 came from further cases worked through the plan, and each was run as a directed test or check on the design before it was changed. Rows S1 to S5 were found by working the spare-cell plan of release 1.1 through the flow scripts and the sign-off tool's documentation before the spares were built.
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +86,7 @@ Rows R1 to R5, L1 to L5 and B1 to B4 came from concrete cases worked step by ste
      - The frame start cleared COMMIT_PENDING and STAGED one cycle after the load. A COMMIT, or a solver result staged, at the loading edge itself was neither loaded nor counted, and the host saw COMMIT_PENDING = 0 with the old transform active.
      - high
      - A frame start consumes only what was pending before its loading edge. Anything later waits for the next frame start.
-     - ``+test=host_commit`` (COMMIT at every cycle offset around a frame start). No committed case samples a frame start at exactly FIT_CYCLES + 1 or + 2 cycles of blanking; ``+test=drift`` does not reach that edge.
+     - ``+test=host_commit`` (COMMIT at every cycle offset around a frame start), and ``+test=registers`` (fit_edges, frame starts at exactly FIT_CYCLES, FIT_CYCLES + 1 and FIT_CYCLES + 2 cycles of blanking, row V8)
    * - N2
      - With 600 cycles of blanking and a commit applied at frame k+1, the solver of frame k ends during frame k+1. Its result was staged and loaded at frame k+2, replacing the host's transform with one built on the old transform, and nothing was counted.
      - medium
@@ -176,12 +176,17 @@ Rows R1 to R5, L1 to L5 and B1 to B4 came from concrete cases worked step by ste
      - A core reset shorter than 60 ns can leave the bridge's core half without seeing a request drop, and an AHB transfer in progress then waits for ever.
      - low
      - None. A reset shorter than the minimum is outside the specification, and the interface reference says what the ports then show.
-     - none (a scratch simulation only)
+     - ``+test=resets`` (short_core_reset, which fails). A read whose request is up when a 10 ns pulse falls is held until a reset of the minimum length ends it with ERROR. A read that directly follows a write can raise its request after the pulse, and it is then served with OKAY and GAIN's reset value, which the interface reference does not allow for.
    * - V7
      - Control mutant 105 (peak_search's candidate reset constant) survives every bench run.
      - low
      - None needed. The mutated module gives the same outputs as the original under the harness's input assumptions.
      - ``make mutant-proofs`` (k-induction, with a self-test on an observable mutant)
+   * - V8
+     - With one scan lane and FIT_CYCLES of 1,282, a frame that starts 1,283 cycles after the frame-end group of an accumulated frame is tagged with the old transform, LATE_COUNT does not count it and STATUS.STAGED stays set, so the step applies one frame later than the plan gives. At 1,282 and 1,284 cycles the block follows the plan.
+     - medium
+     - Open. The RTL is frozen for release 1.1, and the test stays in as a listed miss (signoff/pending).
+     - ``+test=registers`` (fit_edges, which fails)
    * - S1
      - A spare flop made dont_touch with its inputs tied fails either way. With a tied clock the chain stitch stops, because the flop has no clock. Added after stitching, it is a scan flop on no chain, and a plain flop breaks full scan. A tied D also makes a flop look like a synchronizer's first stage, which must not end a chain.
      - high

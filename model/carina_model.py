@@ -363,8 +363,9 @@ def peak_search(points, xf, slip_tol, radius=PEAK_RADIUS):
 # frame sequencing at transaction level
 
 # A frame start up to SCAN_END edges after the frame-end group of an accumulated frame is an
-# overrun, and one later but before the solver's done pulse is late. FIT_TIME stands in for the
-# done pulse, whose edge depends on the data, so cases keep clear of it.
+# overrun, and one later up to the edge that ends the solver's done pulse is late. FIT_TIME stands
+# in for that edge, which depends on the data, so cases keep clear of it or give their blanking
+# from it.
 SCAN_END = {2: 531, 1: 1043}
 FIT_TIME = {2: 800, 1: 1400}
 
@@ -427,7 +428,7 @@ class Block:
         if start <= self.scan_done:
             self.overrun += 1
             accumulate = False
-        elif start < self.solver_done:
+        elif start <= self.solver_done:
             self.late += 1
         if self.commit_pending:
             if self.staged is not None:

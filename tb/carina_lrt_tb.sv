@@ -576,6 +576,7 @@ module carina_lrt_tb;
 
   // fit checks
   int fit_cycles_last = 0;
+  int fit_reference = 0;
 
   function automatic int fit_budget();
     return lanes == 2 ? 830 : 1430;
@@ -626,7 +627,10 @@ module carina_lrt_tb;
 
   function automatic int blank_after(input int frame);
     logic [31:0] word;
+    logic [31:0] flags;
     word = rec(frame, 0);
+    flags = rec(frame, 7);
+    if (flags[6]) return fit_reference + int'(word[31:16]);
     return word[31:16] != 0 ? int'(word[31:16]) : frame_blank();
   endfunction
 
@@ -655,9 +659,20 @@ module carina_lrt_tb;
     width = int'(seq_mem[1]);
     height = int'(seq_mem[2]);
     for (int f = first; f < frames; f++) begin
+      logic [31:0] flags;
       seq_current = f;
-      send_frame(image_base(int'(rec(f, 0) & 32'hFFFF)), width, height, rec_xf(f, 1), 1'b1,
-                 f + 1 < frames ? blank_after(f) : 2);
+      flags = rec(f, 7);
+
+      // A blanking given from the fit time is taken at the frame end, because the host may measure
+      // the fit time while the frame runs.
+      if (flags[6] && f + 1 < frames) begin
+        send_frame(image_base(int'(rec(f, 0) & 32'hFFFF)), width, height, rec_xf(f, 1), 1'b1, 1);
+        if (fit_reference == 0) fail($sformatf("frame %0d ends before the fit time is measured", f));
+        idle_pixels(blank_after(f) - 1);
+      end else begin
+        send_frame(image_base(int'(rec(f, 0) & 32'hFFFF)), width, height, rec_xf(f, 1), 1'b1,
+                   f + 1 < frames ? blank_after(f) : 2);
+      end
     end
     seq_current = -1;
     wait (checks_done == frames);
@@ -1164,6 +1179,62 @@ module carina_lrt_tb;
     join
   endtask
 
+  // The frame after an edge frame is late at an offset of 0 and keeps the staged result, and takes
+  // the step itself from an offset of 1.
+  task automatic fit_edge_check(input int frame);
+    logic [31:0] word;
+    logic [31:0] status;
+    logic [31:0] late;
+    int offset;
+    word = rec(frame, 0);
+    offset = int'(word[31:16]);
+    if (fit_cycles_last != fit_reference)
+      fail($sformatf("frame %0d FIT_CYCLES %0d, frame 0 took %0d, so the next frame start missed its edge",
+                     frame, fit_cycles_last, fit_reference));
+    read_reg(STATUS, status);
+    if (status[ST_STAGED] !== (offset == 0) || status[ST_COMMIT] || status[ST_SOLVING])
+      fail($sformatf("frame %0d started FIT_CYCLES + %0d after the frame end: STATUS %08h", frame + 1, offset, status));
+    read_reg(IRQ_STATUS, word);
+    if (word[5] !== (offset == 0))
+      fail($sformatf("frame %0d started FIT_CYCLES + %0d after the frame end: IRQ_STATUS %08h", frame + 1, offset, word));
+    write_reg(IRQ_STATUS, 32'hFF);
+    read_reg(LATE_COUNT, late);
+    $display("fit_edges: SCAN_LANES %0d, FIT_CYCLES %0d, frame %0d starts %0d cycles after the frame end, LATE_COUNT %0d, STAGED %0b",
+             lanes, fit_reference, frame + 1, fit_reference + offset, late, status[ST_STAGED]);
+  endtask
+
+  // Frame 0 gives the fit time, and frames 1, 4 and 7 repeat its transform and sums. The frame after
+  // each starts at that fit time plus 0, 1 and 2 cycles.
+  task automatic fit_edges();
+    int frames;
+    logic [31:0] flags;
+    load_sequence("fit_edges");
+    frames = int'(seq_mem[0]);
+    fit_reference = 0;
+    program_sequence(32'h0);
+    seq_frames_ended = 0;
+    checks_done = 0;
+    fork
+      sequence_pixels(frames);
+      for (int f = 0; f < frames; f++) begin
+        flags = rec(f + 1, 7);
+        if (f + 1 < frames && flags[4]) begin
+          wait (seq_current == f);
+          core_wait(100);
+          write_xf(SHADOW_A, rec_xf(f + 1, 26));
+          write_reg(COMMIT, 32'h1);
+        end
+        wait (seq_frames_ended > f);
+        wait (core_cycle >= check_time(f));
+        check_fit(f, frames);
+        if (f == 0) fit_reference = fit_cycles_last;
+        flags = rec(f, 7);
+        if (flags[6]) fit_edge_check(f);
+        checks_done = f + 1;
+      end
+    join
+  endtask
+
   task automatic test_saturate();
     logic [31:0] word;
     run_sequence("saturate");
@@ -1374,6 +1445,10 @@ module carina_lrt_tb;
     core_wait(100);
     read_reg(STATUS, data);
     if (data[ST_FFT_BUSY]) fail($sformatf("STATUS %08h, a capture armed during the FFT took the next frame", data));
+
+    // frame starts at the fit time and one and two cycles after it
+    core_reset_pulse();
+    fit_edges();
   endtask
 
   // resets
@@ -1558,6 +1633,157 @@ module carina_lrt_tb;
     send_frame(0, width, height, xf, 1'b1, 50);
     check_reg(FRAME_COUNT, 32'h2, "FRAME_COUNT after test mode");
     core_wait(20);
+
+    // core resets shorter than the minimum
+    test_short_core_reset();
+  endtask
+
+  // core_rst_n pulses shorter than the minimum
+  localparam int SHORT_RESET_NS = 10;
+  localparam int HUNG_EDGES = 200;
+
+  // The pulse starts 3 ns after an hclk edge and ends before the next, so the core-ready synchronizer
+  // never samples it and the hclk side carries on as if the core had not been reset.
+  task automatic short_core_pulse();
+    host_step();
+    #2;
+    core_reset_begin();
+    #1;
+    if (tag_valid !== 1'b0 || tag_window !== 4'h0 || tag_frame_start !== 1'b0 || tag_line_start !== 1'b0 ||
+        tag_frame_end !== 1'b0)
+      fail($sformatf("tag ports %b %h %b%b%b in a short core reset", tag_valid, tag_window, tag_frame_start,
+                     tag_line_start, tag_frame_end));
+    #(SHORT_RESET_NS - 1);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic short_reset_program(input logic [191:0] xf);
+    window_half = seq_mem[3][7:0];
+    write_reg(WINDOW, seq_mem[3]);
+    write_xf(SHADOW_A, xf);
+    write_reg(COMMIT, 32'h1);
+    write_reg(CTRL, seq_mem[6]);
+    write_reg(GAIN, 32'h1357);
+  endtask
+
+  // A read of GAIN takes a short pulse 3 ns after hclk edge number edges, where the edge that samples
+  // its address phase is number 2. The read must then hang until a reset of the chosen kind ends it.
+  task automatic short_reset_in_transfer(input int edges, input bit host, input string what);
+    logic [31:0] rdata;
+    bit error;
+    int ended;
+    int error_edge;
+    ended = 0;
+    error_edge = 0;
+    fork
+      ahb(1'b0, GAIN, 32'h0, rdata, error);
+      begin
+        repeat (edges - 1) host_step();
+        short_core_pulse();
+        for (int n = 1; n <= HUNG_EDGES && ended == 0; n++) begin
+          host_step();
+          if (ahb_readyout !== 1'b0) ended = n;
+        end
+        if (ended != 0)
+          fail($sformatf("read %s ends on hclk edge %0d after a %0d ns core reset %0d ns into its data phase, response %0b, data %08h",
+                         what, ended, SHORT_RESET_NS, 20 * (edges - 2) + 3, ahb_resp, ahb_rdata));
+
+        // the reset that releases the read
+        if (ended == 0) begin
+          host_step();
+          #2;
+          if (host) begin
+            hresetn = 1'b0;
+            #5;
+            if (ahb_readyout !== 1'b1 || ahb_resp !== 1'b0 || ahb_rdata !== 32'h0 || irq !== 1'b0)
+              fail($sformatf("hresetn after a short core reset: readyout %b resp %b rdata %08h irq %b",
+                             ahb_readyout, ahb_resp, ahb_rdata, irq));
+            #55;
+            hresetn = 1'b1;
+          end else begin
+            core_reset_begin();
+            fork
+              #60 core_rst_n = 1'b1;
+              while (ahb_resp !== 1'b1 && error_edge < 10) begin
+                host_step();
+                error_edge++;
+              end
+            join
+            if (error_edge < 3 || error_edge > 4)
+              fail($sformatf("ERROR on hclk edge %0d after core_rst_n falls, expected the third or fourth", error_edge));
+          end
+        end
+      end
+    join
+    if (ended != 0) begin
+      wait_ready("after a short core reset");
+      return;
+    end
+    if (host) begin
+      ahb_sel = 1'b0;
+      ahb_trans = 2'b00;
+      if (!ahb_aborted) fail($sformatf("read %s not cut off by hresetn", what));
+    end else if (!error) begin
+      fail($sformatf("read %s ends with OKAY %08h after a core reset of 60 ns", what, rdata));
+    end
+    $display("short_core_reset: read %s, %0d ns core reset %0d ns into the data phase, held %0d hclk edges, ended by %s",
+             what, SHORT_RESET_NS, 20 * (edges - 2) + 3, HUNG_EDGES,
+             host ? "hresetn" : $sformatf("core_rst_n with ERROR on edge %0d", error_edge));
+    wait_ready("after a short core reset");
+    check_reg(GAIN, 32'h2000, "GAIN after a short core reset");
+    check_reg(CTRL, 32'h0, "CTRL after a short core reset");
+  endtask
+
+  task automatic test_short_core_reset();
+    int width;
+    int height;
+    int rises [5] = '{0, 2, 4, 7, 9};
+    logic [191:0] xf;
+    load_sequence("resets");
+    width = int'(seq_mem[1]);
+    height = int'(seq_mem[2]);
+    xf = header_xf(9);
+
+    // the core logic clears with the bus idle and a frame running
+    short_reset_program(xf);
+    fork
+      send_frame(0, width, height, xf, 1'b1, 50);
+      begin
+        core_wait(200);
+        if (tag_valid !== 1'b1) fail("no tags before the short core reset");
+        short_core_pulse();
+      end
+    join
+    repeat (4) host_step();
+    wait_ready("after a short core reset");
+    check_reg(CTRL, 32'h0, "CTRL after a short core reset");
+    check_reg(GAIN, 32'h2000, "GAIN after a short core reset");
+    check_reg(FRAME_COUNT, 32'h0, "FRAME_COUNT after a short core reset");
+    short_reset_program(xf);
+    send_frame(0, width, height, xf, 1'b1, 50);
+    check_reg(FRAME_COUNT, 32'h1, "FRAME_COUNT after a frame that follows a short core reset");
+
+    // reads from an idle bus, caught just before and just after the request rises
+    for (int edges = 2; edges <= 3; edges++)
+      for (int host = 0; host < 2; host++) begin
+        short_reset_program(xf);
+        repeat (4) host_step();
+        short_reset_in_transfer(edges, host != 0, "after an idle bus");
+      end
+
+    // A read that directly follows a write, from each rising edge of the locked hclk pattern. Its
+    // request can wait for the write's acknowledge to fall, so the pulse may end before it rises.
+    hclk_locked = 1'b1;
+    foreach (rises[n]) begin
+      short_reset_program(xf);
+      do host_step(); while (hclk_rise_slot != rises[n]);
+      write_reg(GAIN, 32'h1357);
+      short_reset_in_transfer(2, 1'b0, $sformatf("after a write from hclk slot %0d", rises[n]));
+    end
+
+    short_reset_program(xf);
+    send_frame(0, width, height, xf, 1'b1, 50);
+    check_reg(FRAME_COUNT, 32'h1, "FRAME_COUNT after the short core resets");
   endtask
 
   // MEMTEST at the edge where the FFT ends
@@ -1655,6 +1881,8 @@ module carina_lrt_tb;
       "registers":   test_registers();
       "late_commit": test_late_commit();
       "reset_crossing": test_reset_crossing();
+      "fit_edges":   fit_edges();
+      "short_core_reset": test_short_core_reset();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     if (lat_min != lat_max && lat_max > 0)

@@ -100,18 +100,26 @@ def intercept_numerators(sums):
     return tuple(sum(a * sums[axis + str(k)] for k, a in enumerate(column)) for axis in ("bx", "by"))
 
 
+def port_tags(xf, y, group, half=0x60):
+    """Site and window flag of each lane, as the tag ports show them."""
+    return [(lane["site"], lane["window"]) for lane in model.group_tags(xf, y, group, half)]
+
+
 def pack_xf(xf):
     return [model.u32(w) for w in xf]
 
 
 def sequence_file(name, frames, width, height, images, initial, window=0x60,
                   threshold=0x100, gain=0x2000, ctrl=3, blank=None, extra=(0,) * 6,
-                  commits=None, reset_before=(), blanks=None):
+                  commits=None, reset_before=(), blanks=None, fit_blanks=None):
     """Runs the model over a frame sequence for both SCAN_LANES values and writes the case.
     frames: image index of each frame. commits: {frame: transform} committed before that frame.
-    blanks: {frame: cycles} replaces the blanking after that frame for both SCAN_LANES values."""
+    blanks: {frame: cycles} replaces the blanking after that frame for both SCAN_LANES values.
+    fit_blanks: {frame: cycles} gives the blanking after that frame as the fit time plus cycles. The
+    model takes FIT_TIME as the fit time, and the testbench the FIT_CYCLES of the first frame."""
     commits = commits or {}
     blanks = blanks or {}
+    fit_blanks = fit_blanks or {}
     blank = blank or MIN_BLANK
     outputs = {}
     probes = {}
@@ -124,8 +132,11 @@ def sequence_file(name, frames, width, height, images, initial, window=0x60,
                 block.commit(initial)
             if number in commits:
                 block.commit(commits[number])
-            records.append(block.frame(images[image_index], width, height,
-                                       blanks.get(number, blank[lanes])))
+            if number in fit_blanks:
+                gap = model.FIT_TIME[lanes] + fit_blanks[number]
+            else:
+                gap = blanks.get(number, blank[lanes])
+            records.append(block.frame(images[image_index], width, height, gap))
             records[-1]["counts"] = (block.late, block.overrun, block.discard, block.frame_count)
         block.settle()
         outputs[lanes] = records
@@ -147,9 +158,11 @@ def sequence_file(name, frames, width, height, images, initial, window=0x60,
         solver = fit.get("solver")
         flags = (int(record["accumulated"]) | (int(solver == "ok") << 1) |
                  (int(solver == "singular") << 2) | (int(solver == "range") << 3) |
-                 (int(number in commits) << 4) | (int(number in reset_before) << 5))
+                 (int(number in commits) << 4) | (int(number in reset_before) << 5) |
+                 (int(number in fit_blanks) << 6))
         late, overrun, discard, count = record["counts"]
-        row = [(blanks.get(number, 0) << 16) | frames[number]] + pack_xf(record["active"]) + [flags]
+        gap = fit_blanks[number] if number in fit_blanks else blanks.get(number, 0)
+        row = [(gap << 16) | frames[number]] + pack_xf(record["active"]) + [flags]
         row += pack_xf(fit.get("xf") or (0,) * 6)
         row += pack_xf(fit.get("step") or (0,) * 6)
         row += [fit.get("sat_count", 0), record["drop"], late, overrun, discard, count]
@@ -372,6 +385,31 @@ def main():
               "cycles after the fit budget and ends %d cycles before the next solver" %
               (lanes, after_start, staged, before_solver))
         assert min(after_start, staged, before_solver) >= MARGIN
+
+    # A frame start exactly at the fit time of the frame before it, then one and two cycles later.
+    # Each of those frames is committed back to the first frame's transform, so that its sums and
+    # its fit time repeat those of frame 0. The frame after each follows 200 cycles later, in the
+    # scan, and shows which transform the frame start left staged.
+    edge_start = small[:4] + (small[4] + ONE * 3 // 20, small[5] - ONE // 10)
+    edge_frames = [0] + [0, 0, 0] * 3
+    edge_commits = {1 + 3 * n: edge_start for n in range(3)}
+    edge_blanks = {2 + 3 * n: 200 for n in range(3)}
+    records = sequence_file("fit_edges", edge_frames, 96, 96, [before], edge_start, commits=edge_commits,
+                            blanks=edge_blanks, fit_blanks={1 + 3 * n: n for n in range(3)})
+    show("fit_edges", records)
+    fitted = records[1]["fit"]["xf"]
+    assert all(r["fit"].get("solver") == "ok" for r in records if r["accumulated"])
+    changed = sum(port_tags(edge_start, y, g) != port_tags(fitted, y, g) for y in range(96) for g in range(24))
+    print("fit_edges: %d of %d groups tagged differently after the step" % (changed, 96 * 24))
+    assert changed >= 100
+    assert records[2]["counts"][0] == 1 and records[2]["active"] == edge_start
+    assert records[3]["active"] == fitted and not records[3]["accumulated"]
+    for n in (1, 2):
+        following = records[2 + 3 * n]
+        assert following["accumulated"] and following["counts"][0] == 1 and following["active"] == fitted
+    for lanes in (1, 2):
+        assert model.FIT_TIME[lanes] - model.SCAN_END[lanes] >= MARGIN
+        assert model.SCAN_END[lanes] - max(edge_blanks.values()) >= MARGIN
 
     # frames of one group, the second 16 cycles after the first, as close as line starts may come, so
     # in the scan of the first. Two sites in one row make every fit singular.
