@@ -1089,27 +1089,7 @@ module carina_lrt_tb;
   task automatic test_late_commit();
     int frames;
     logic [31:0] word;
-    load_sequence("late_commit");
-    frames = int'(seq_mem[0]);
-    program_sequence(IRQ_DISCARD);
-    seq_frames_ended = 0;
-    checks_done = 0;
-    fork
-      sequence_pixels(frames);
-      for (int f = 0; f < frames; f++) begin
-        word = rec(f + 1, 7);
-        if (f + 1 < frames && word[4]) begin
-          wait (seq_current == f);
-          core_wait(100);
-          write_xf(SHADOW_A, rec_xf(f + 1, 26));
-          write_reg(COMMIT, 32'h1);
-        end
-        wait (seq_frames_ended > f);
-        wait (core_cycle >= check_time(f));
-        check_fit(f, frames);
-        checks_done = f + 1;
-      end
-    join
+    commit_sequence("late_commit", IRQ_DISCARD, frames);
     read_reg(LATE_COUNT, word);
     $display("late_commit: SCAN_LANES %0d, blanking %0d, FIT_CYCLES %0d, LATE_COUNT %0d",
              lanes, frame_blank(), fit_cycles_last, word);
@@ -1203,15 +1183,14 @@ module carina_lrt_tb;
              lanes, fit_reference, frame + 1, fit_reference + offset, late, status[ST_STAGED]);
   endtask
 
-  // Frame 0 gives the fit time, and frames 1, 4 and 7 repeat its transform and sums. The frame after
-  // each starts at that fit time plus 0, 1 and 2 cycles.
-  task automatic fit_edges();
-    int frames;
+  // Commits are written during the frame before the one that they mark. With fit_blanks, frame 0
+  // gives the fit time that later blankings count from.
+  task automatic commit_sequence(input string name, input logic [31:0] irq_mask, output int frames);
     logic [31:0] flags;
-    load_sequence("fit_edges");
+    load_sequence(name);
     frames = int'(seq_mem[0]);
     fit_reference = 0;
-    program_sequence(32'h0);
+    program_sequence(irq_mask);
     seq_frames_ended = 0;
     checks_done = 0;
     fork
@@ -1233,6 +1212,13 @@ module carina_lrt_tb;
         checks_done = f + 1;
       end
     join
+  endtask
+
+  // Frame 0 gives the fit time, and frames 1, 4 and 7 repeat its transform and sums. The frame after
+  // each starts at that fit time plus 0, 1 and 2 cycles.
+  task automatic fit_edges();
+    int frames;
+    commit_sequence("fit_edges", 32'h0, frames);
   endtask
 
   task automatic test_saturate();
