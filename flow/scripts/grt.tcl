@@ -115,6 +115,42 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_p
 report_clock_skew -setup -digits 3
 report_slack
 
+# rebuffer cells whose single load is another rebuffer cell, in runs of at least the given length
+proc rebuffer_chains {length} {
+  set following [dict create]
+  set led [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    set loads [lsearch -all -inline -not [$net getITerms] $output]
+    if {[llength $loads] == 1 && [llength [$net getBTerms]] == 0
+        && [string match rebuffer* [[[lindex $loads 0] getInst] getName]]} {
+      dict set following [$inst getName] [[[lindex $loads 0] getInst] getName]
+      dict set led [[[lindex $loads 0] getInst] getName] 1
+    }
+  }
+  set names {}
+  dict for {name next} $following {
+    if {[dict exists $led $name]} {
+      continue
+    }
+    set chain [list $name]
+    while {[dict exists $following [lindex $chain end]]} {
+      lappend chain [dict get $following [lindex $chain end]]
+    }
+    if {[llength $chain] >= $length} {
+      lappend names {*}$chain
+    }
+  }
+  return $names
+}
+
 # repair on global-route parasitics
 # As at the tree, electrical and hold repair see the scan paths and setup repair the functional mode.
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -131,6 +167,16 @@ repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_buffering
 if {$::env(GRT_SETUP_BUFFERING)} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
+
+  # Buffering can string dozens of single-fanout rebuffer cells on one path and then fail on it
+  # (40 buf_1 on revision B's line_u path, -0.640 ns). Chains of GRT_REBUFFER_CHAIN or more are
+  # removed and their paths sized instead, while shorter buffering stays.
+  set chained [rebuffer_chains $::env(GRT_REBUFFER_CHAIN)]
+  puts "rebuffer chain cells removed: [llength $chained]"
+  if {[llength $chained] > 0} {
+    remove_buffers {*}$chained
+    repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_buffering
+  }
   detailed_placement
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
