@@ -116,6 +116,7 @@ report_clock_skew -setup -digits 3
 report_slack
 
 # rebuffer cells whose single load is another rebuffer cell, in runs of at least the given length
+# that lie on a failing path
 proc rebuffer_chains {length} {
   set following [dict create]
   set led [dict create]
@@ -144,7 +145,7 @@ proc rebuffer_chains {length} {
     while {[dict exists $following [lindex $chain end]]} {
       lappend chain [dict get $following [lindex $chain end]]
     }
-    if {[llength $chain] >= $length} {
+    if {[llength $chain] >= $length && [get_property [get_pins [lindex $chain end]/X] slack_max] < 0.0} {
       lappend names {*}$chain
     }
   }
@@ -169,8 +170,10 @@ if {$::env(GRT_SETUP_BUFFERING)} {
   repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
 
   # Buffering can string dozens of single-fanout rebuffer cells on one path and then fail on it
-  # (40 buf_1 on revision B's line_u path, -0.640 ns). Chains of GRT_REBUFFER_CHAIN or more are
-  # removed and their paths sized instead, while shorter buffering stays.
+  # (40 buf_1 on revision B's line_u path, -0.640 ns). Such chains of GRT_REBUFFER_CHAIN or more on a
+  # failing path are removed and the path sized instead. A chain on a path that passes stays,
+  # because the first cell of revision A's 39-cell chain keeps a long side load off the solver's
+  # result path, which fell from -0.186 to -1.461 ns without it.
   set chained [rebuffer_chains $::env(GRT_REBUFFER_CHAIN)]
   puts "rebuffer chain cells removed: [llength $chained]"
   if {[llength $chained] > 0} {
