@@ -168,22 +168,27 @@ repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_buffering
 if {$::env(GRT_SETUP_BUFFERING)} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
-
-  # Buffering can string dozens of single-fanout rebuffer cells on one path and then fail on it
-  # (40 buf_1 on revision B's line_u path, -0.640 ns). Such chains of GRT_REBUFFER_CHAIN or more on a
-  # failing path are removed and the path sized instead. A chain on a path that passes stays,
-  # because the first cell of revision A's 39-cell chain keeps a long side load off the solver's
-  # result path, which fell from -0.186 to -1.461 ns without it.
-  set chained [rebuffer_chains $::env(GRT_REBUFFER_CHAIN)]
-  puts "rebuffer chain cells removed: [llength $chained]"
-  if {[llength $chained] > 0} {
-    remove_buffers {*}$chained
-    repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_buffering
-  }
   detailed_placement
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
   report_slack
+
+  # Buffering can string dozens of single-fanout rebuffer cells on one path, which look fine to the
+  # repair and fail once rerouted (40 buf_1 on revision B's line_u path, -0.640 ns). Such chains of
+  # GRT_REBUFFER_CHAIN or more on a failing path are removed and the path sized instead. A chain on
+  # a passing path stays, because the first cell of revision A's 39-cell chain keeps a long side
+  # load off the solver's result path, which fell from -0.186 to -1.461 ns without it.
+  set chained [rebuffer_chains $::env(GRT_REBUFFER_CHAIN)]
+  puts "rebuffer chain cells removed: [llength $chained]"
+  if {[llength $chained] > 0} {
+    global_route -start_incremental
+    remove_buffers {*}$chained
+    repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_buffering
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    report_slack
+  }
 }
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
