@@ -115,7 +115,7 @@ export GRT_SETUP_MARGIN = 0.05
 # Setup repair with buffers after the sizing (flow/scripts/grt.tcl). Revision A takes it too since
 # the core Metal5 straps, which left it at -0.731 ns after sizing alone at global route.
 export GRT_SETUP_BUFFERING = 1
-export GRT_REBUFFER_CHAIN = 4
+export REVB_GRT_REBUFFER_CHAIN = 4
 export GRT_ANTENNA_ITERATIONS = 5
 export GRT_ANTENNA_MARGIN = 10
 

@@ -116,7 +116,6 @@ report_clock_skew -setup -digits 3
 report_slack
 
 # rebuffer cells whose single load is another rebuffer cell, in runs of at least the given length
-# that lie on a failing path
 proc rebuffer_chains {length} {
   set following [dict create]
   set led [dict create]
@@ -145,7 +144,7 @@ proc rebuffer_chains {length} {
     while {[dict exists $following [lindex $chain end]]} {
       lappend chain [dict get $following [lindex $chain end]]
     }
-    if {[llength $chain] >= $length && [get_property [get_pins [lindex $chain end]/X] slack_max] < 0.0} {
+    if {[llength $chain] >= $length} {
       lappend names {*}$chain
     }
   }
@@ -168,27 +167,25 @@ repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_buffering
 if {$::env(GRT_SETUP_BUFFERING)} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
+
+  # Buffering can string dozens of single-fanout rebuffer cells on one path, which pass inside the
+  # repair and fail once rerouted (40 buf_1 on revision B's line_u path, -0.640 ns). On revision B
+  # chains of REVB_GRT_REBUFFER_CHAIN or more are removed here and their paths sized, which took it
+  # to -0.007 ns. Revision A keeps its chains, because its one chain of 39 cells keeps a long side
+  # load off the solver's result path, which fell from -0.186 to -1.461 ns without it.
+  set chain_length [expr {[info exists ::env(REVISION)] && $::env(REVISION) eq "b" ? $::env(REVB_GRT_REBUFFER_CHAIN) : 0}]
+  if {$chain_length > 0} {
+    set chained [rebuffer_chains $chain_length]
+    puts "rebuffer chain cells removed: [llength $chained]"
+    if {[llength $chained] > 0} {
+      remove_buffers {*}$chained
+      repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_buffering
+    }
+  }
   detailed_placement
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
   report_slack
-
-  # Buffering can string dozens of single-fanout rebuffer cells on one path, which look fine to the
-  # repair and fail once rerouted (40 buf_1 on revision B's line_u path, -0.640 ns). Such chains of
-  # GRT_REBUFFER_CHAIN or more on a failing path are removed and the path sized instead. A chain on
-  # a passing path stays, because the first cell of revision A's 39-cell chain keeps a long side
-  # load off the solver's result path, which fell from -0.186 to -1.461 ns without it.
-  set chained [rebuffer_chains $::env(GRT_REBUFFER_CHAIN)]
-  puts "rebuffer chain cells removed: [llength $chained]"
-  if {[llength $chained] > 0} {
-    global_route -start_incremental
-    remove_buffers {*}$chained
-    repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_buffering
-    detailed_placement
-    global_route -end_incremental -allow_congestion
-    estimate_parasitics -global_routing
-    report_slack
-  }
 }
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
