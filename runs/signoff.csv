@@ -3,35 +3,35 @@ carina_lrt,bench_fft_cycles,10797
 carina_lrt,bench_fit_cycles,1283
 carina_lrt,bench_tag_latency_cycles,5
 carina_lrt,bench_tagged_pixels_per_cycle,4
-carina_lrt,cell_area_um2,1.49317e+06
+carina_lrt,cell_area_um2,1.51303e+06
 carina_lrt,core_area_um2,4.08351e+06
 carina_lrt,die_area_um2,4.17759e+06
 carina_lrt,excepted_endpoints,1686
 carina_lrt,exceptions,8
-carina_lrt,hold_slack_ns,0.035985
+carina_lrt,hold_slack_ns,0.053043
 carina_lrt,max_delays_ns,48.333
 carina_lrt,period_ns,8.333
-carina_lrt,power_mw,70.2925
-carina_lrt,setup_slack_ns,0.131458
+carina_lrt,power_mw,70.1114
+carina_lrt,setup_slack_ns,0.099353
 carina_lrt,synth_cells,148049
 carina_lrt,tag_latency_spread,0
-carina_lrt,timed_endpoints,44533
-carina_lrt,wire_length_um,4.94083e+06
+carina_lrt,timed_endpoints,44661
+carina_lrt,wire_length_um,4.97406e+06
 carina_lrt_revb,bench_fft_cycles,10797
 carina_lrt_revb,bench_fit_cycles,1283
 carina_lrt_revb,bench_tag_latency_cycles,5
 carina_lrt_revb,bench_tagged_pixels_per_cycle,4
-carina_lrt_revb,cell_area_um2,1.5139e+06
+carina_lrt_revb,cell_area_um2,1.51711e+06
 carina_lrt_revb,core_area_um2,3.673e+06
 carina_lrt_revb,die_area_um2,3.76418e+06
 carina_lrt_revb,excepted_endpoints,1686
 carina_lrt_revb,exceptions,8
-carina_lrt_revb,hold_slack_ns,0.045199
+carina_lrt_revb,hold_slack_ns,0.050152
 carina_lrt_revb,max_delays_ns,48.333
 carina_lrt_revb,period_ns,8.333
-carina_lrt_revb,power_mw,70.2949
-carina_lrt_revb,setup_slack_ns,0.104528
+carina_lrt_revb,power_mw,71.32
+carina_lrt_revb,setup_slack_ns,0.098053
 carina_lrt_revb,synth_cells,148049
 carina_lrt_revb,tag_latency_spread,0
-carina_lrt_revb,timed_endpoints,44533
-carina_lrt_revb,wire_length_um,5.8341e+06
+carina_lrt_revb,timed_endpoints,44661
+carina_lrt_revb,wire_length_um,5.78226e+06
