@@ -3,7 +3,7 @@ Carina-LRT integration notes
 
 Carina-LRT is delivered as a hardened block on IHP SG13G2 in two revisions that share one synthesized netlist. Revision A uses the full outline. Revision B is revision A with a strip cut from the south edge, which the chip gives to the frame-buffer controller. Both revisions have the same ports, registers and behaviour, which are given in the Carina-LRT interface reference. The function and the floorplan are given in the Carina-LRT specification.
 
-The figures on this page come from the sign-off databases of run 15, the clean rebuild of both revisions that was signed off, and each table names the command or record that gives it.
+The figures on this page come from the sign-off databases of run 16, the clean rebuild of both revisions with spare cells (release 1.1), and each table names the command or record that gives it.
 
 Outline
 -------
@@ -143,7 +143,7 @@ Clocks
 
 Both clocks are taken straight from the pins, and no divided or generated clock leaves the block. The two domains meet only in the block's own synchronizers, so the chip needs no phase relation between them.
 
-The insertion delays below were measured by ``make clock-report`` on the final databases of run 15 (build/carina_lrt/final.odb and build/carina_lrt_revb/final.odb). Latency is counted from an ideal edge at the clock pin to the rising edge at each sink, without the 5% derates, as the Liberty models count it. Registers are the flip-flops' clock pins, and memories are the clock pins of the seven SRAM macros. Skew is the spread between the earliest and the latest sink of a row, and the register row gives the skew of the clock. The memories are clocked ahead of the flip-flops on purpose, to give their read paths time. The eight forward-select registers of the site banks are also clocked about 0.5 ns ahead of their neighbours on purpose, and they are among the earliest registers of each core_clk row.
+The insertion delays below were measured by ``make clock-report`` on the final databases of run 16 (build/carina_lrt/final.odb and build/carina_lrt_revb/final.odb). Latency is counted from an ideal edge at the clock pin to the rising edge at each sink, without the 5% derates, as the Liberty models count it. Registers are the flip-flops' clock pins, and memories are the clock pins of the seven SRAM macros. Skew is the spread between the earliest and the latest sink of a row, and the register row gives the skew of the clock. The memories are clocked ahead of the flip-flops on purpose, to give their read paths time. The eight forward-select registers of the site banks are also clocked about 0.5 ns ahead of their neighbours on purpose, and they are among the earliest registers of each core_clk row.
 
 .. list-table::
    :header-rows: 1
@@ -161,110 +161,110 @@ The insertion delays below were measured by ``make clock-report`` on the final d
      - slow
      - core_clk
      - registers
-     - 10,067
-     - 1.650
-     - 2.251
-     - 2.504
-     - 0.854
+     - 10,127
+     - 1.628
+     - 2.252
+     - 2.420
+     - 0.792
    * - A
      - slow
      - core_clk
      - memories
      - 11
-     - 1.781
-     - 1.824
-     - 1.882
-     - 0.101
+     - 1.770
+     - 1.801
+     - 1.851
+     - 0.082
    * - A
      - slow
      - hclk
      - registers
-     - 101
-     - 0.665
-     - 0.694
-     - 0.735
-     - 0.070
-   * - A
-     - fast
-     - core_clk
-     - registers
-     - 10,067
-     - 0.759
-     - 1.038
-     - 1.153
-     - 0.394
-   * - A
-     - fast
-     - core_clk
-     - memories
-     - 11
-     - 0.822
-     - 0.845
-     - 0.868
+     - 105
+     - 0.704
+     - 0.721
+     - 0.749
      - 0.045
    * - A
      - fast
-     - hclk
+     - core_clk
      - registers
-     - 101
-     - 0.316
-     - 0.328
-     - 0.349
+     - 10,127
+     - 0.758
+     - 1.037
+     - 1.129
+     - 0.371
+   * - A
+     - fast
+     - core_clk
+     - memories
+     - 11
+     - 0.823
+     - 0.837
+     - 0.856
      - 0.033
+   * - A
+     - fast
+     - hclk
+     - registers
+     - 105
+     - 0.334
+     - 0.346
+     - 0.357
+     - 0.023
    * - B
      - slow
      - core_clk
      - registers
-     - 10,067
-     - 1.761
-     - 2.334
-     - 2.450
-     - 0.689
+     - 10,127
+     - 1.705
+     - 2.295
+     - 2.460
+     - 0.755
    * - B
      - slow
      - core_clk
      - memories
      - 11
-     - 1.743
-     - 1.905
-     - 1.965
-     - 0.223
+     - 1.806
+     - 1.882
+     - 1.929
+     - 0.123
    * - B
      - slow
      - hclk
      - registers
-     - 101
-     - 0.722
-     - 0.748
-     - 0.818
-     - 0.096
+     - 105
+     - 0.702
+     - 0.731
+     - 0.846
+     - 0.143
    * - B
      - fast
      - core_clk
      - registers
-     - 10,067
-     - 0.810
-     - 1.076
-     - 1.136
-     - 0.326
-   * - B
-     - fast
-     - core_clk
-     - memories
-     - 11
-     - 0.824
-     - 0.881
-     - 0.899
-     - 0.075
-   * - B
-     - fast
-     - hclk
-     - registers
-     - 101
+     - 10,127
+     - 0.800
+     - 1.068
+     - 1.147
      - 0.347
-     - 0.362
-     - 0.396
-     - 0.049
+   * - B
+     - fast
+     - core_clk
+     - memories
+     - 11
+     - 0.856
+     - 0.883
+     - 0.896
+     - 0.040
+   * - B
+     - fast
+     - hclk
+     - registers
+     - 105
+     - 0.336
+     - 0.354
+     - 0.429
+     - 0.093
 
 The SDC drives each clock pin from an sg13g2_buf_4. Sign-off counts that driver's delay, while these figures and the Liberty models leave it out, so that the chip's own clock driver takes its place.
 
@@ -319,7 +319,7 @@ The block's constraints are flow/constraints/carina_lrt.sdc, read in the mode th
 
 Each budget is an external delay counted from the clock's mean arrival at the block's registers rather than from the clock pin. The SDC takes that arrival from the register nearest the mean, whose late arrival sets the max delays and whose early arrival sets the min delays. An input with a 3.3 ns budget may therefore arrive up to 3.3 ns after that register's clock edge, and the block drives an output at least 3.3 ns before the next one. A chip that balances its own registers to the block's mean insertion delay gets the budgets as written.
 
-The stand-alone SDCs of the hand-off (carina_lrt_func_slow.sdc and so on) carry these offsets as numbers, one file for each mode and corner, because the arrivals differ by corner. They source no file. In them the input delays are the budget plus the offset, and the output delays the budget less the offset. At the slow corner in functional mode, run 10's revision A gave the same port slacks with its stand-alone SDC as with the sign-off SDC, within 0.1 ps (not repeated on run 15). The offsets below are read from run 15's files, as the delays of pix_data[0] and ahb_addr[0] less their budgets.
+The stand-alone SDCs of the hand-off (carina_lrt_func_slow.sdc and so on) carry these offsets as numbers, one file for each mode and corner, because the arrivals differ by corner. They source no file. In them the input delays are the budget plus the offset, and the output delays the budget less the offset. At the slow corner in functional mode, run 10's revision A gave the same port slacks with its stand-alone SDC as with the sign-off SDC, within 0.1 ps (not repeated on runs 15 and 16). The offsets below are read from run 16's files, as the delays of pix_data[0] and ahb_addr[0] less their budgets.
 
 .. list-table::
    :header-rows: 1
@@ -330,35 +330,35 @@ The stand-alone SDCs of the hand-off (carina_lrt_func_slow.sdc and so on) carry 
      - hclk late / early (ns)
    * - A
      - slow
-     - 2.579 / 2.333
-     - 1.008 / 0.911
+     - 2.635 / 2.384
+     - 1.078 / 0.975
    * - A
      - typical
-     - 1.665 / 1.506
-     - 0.635 / 0.574
+     - 1.694 / 1.533
+     - 0.672 / 0.608
    * - A
      - fast
-     - 1.150 / 1.041
-     - 0.425 / 0.384
+     - 1.164 / 1.053
+     - 0.450 / 0.407
    * - B
      - slow
-     - 2.684 / 2.428
-     - 1.106 / 1.001
+     - 2.684 / 2.429
+     - 1.098 / 0.993
    * - B
      - typical
      - 1.731 / 1.566
-     - 0.692 / 0.626
+     - 0.687 / 0.622
    * - B
      - fast
      - 1.195 / 1.081
-     - 0.466 / 0.421
+     - 0.461 / 0.417
 
 Liberty models
 --------------
 
 A Liberty model is written for each revision at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners, each in an OpenROAD session of its own, from the routed database and its extracted parasitics scaled as sign-off scales them (1.12 at slow, 0.88 at fast). Each model holds setup and hold arcs for the inputs, clock-to-output arcs over loads of 1 fF to 1.2 pF for the outputs, and the minimum and maximum clock tree delay of each clock pin. It carries no derate, no clock uncertainty and no port budget, which the chip applies with its own constraints. VDD and VSS appear as input pins with no arcs and can be left unconnected in a netlist. The capacitance given on each output pin is the block's own wire from the output buffer to the pin (up to a few fF), which a timer adds to the chip's load when it reads the clock-to-output tables. The clock-to-output arcs include the block's own clock insertion delay, which the model also gives as its clock tree paths, so the chip must time the block with propagated clocks. With an ideal clock OpenSTA takes that insertion delay off again (revision B's ahb_readyout at slow read 1.206 ns with an ideal hclk against 2.024 ns propagated, in a stand-alone run on the run 15 model).
 
-``make check-liberty`` and ``make check-liberty-revb`` compare three arcs of each model (the setup of pix_data[0], the clock-to-output of tag_valid and that of ahb_readyout at 20 fF) with the timer on the routed database at the same corner, within 5 ps. On run 15 every arc agreed within 1 ps on both revisions at all three corners. ``make check-liberty-selftest`` shows that an altered arc, a missing arc, an unreadable line and a missing file each fail the check.
+``make check-liberty`` and ``make check-liberty-revb`` compare three arcs of each model (the setup of pix_data[0], the clock-to-output of tag_valid and that of ahb_readyout at 20 fF) with the timer on the routed database at the same corner, within 5 ps. On run 16 every arc agreed within 1 ps on both revisions at all three corners. ``make check-liberty-selftest`` shows that an altered arc, a missing arc, an unreadable line and a missing file each fail the check.
 
 Resets
 ------
@@ -380,12 +380,12 @@ In functional mode scan_en and test_mode must be held at 0. For scan shift the c
      - flip-flops each
    * - scan_in[0] to scan_out[0], up to scan_in[7] to scan_out[7]
      - core_clk
-     - 1,258 or 1,259
+     - 1,265 or 1,266
    * - scan_in[8] to scan_out[8]
      - hclk
-     - 101
+     - 105
 
-The chain lengths are those that ``make scan-sim-final`` and ``make scan-sim-final-revb`` shifted through on run 15's final netlists.
+The chain lengths are those of run 16's placement (build/carina_lrt/reports/5_place_scan_chains.rpt), with the 60 spare flops on core_clk and the 4 on hclk, which ``make scan-sim-final`` and ``make scan-sim-final-revb`` shift through on the final netlists.
 
 Power
 -----
@@ -402,23 +402,23 @@ Sign-off measured these figures on the typical workload of the testbench. They a
      - revision B
      - source
    * - power on the workload
-     - 70.29 mW
-     - 70.29 mW
+     - 70.11 mW
+     - 71.32 mW
      - runs/signoff.csv (power_mw)
    * - average current per rail
-     - 59 mA
+     - 58 mA
      - 59 mA
      - power over 1.2 V
    * - static IR drop, VSS
-     - 0.120% (1.44 mV)
-     - 0.074% (0.88 mV)
-     - sign-off ir, run 15
+     - 0.070% (0.84 mV)
+     - 0.081% (0.97 mV)
+     - sign-off ir, run 16
    * - static IR drop, VDD
-     - 0.072% (0.87 mV)
-     - 0.069% (0.83 mV)
-     - sign-off ir, run 15
+     - 0.067% (0.80 mV)
+     - 0.076% (0.91 mV)
+     - sign-off ir, run 16
 
-The IR drop is measured from the TopMetal1 pins with every pin shape held at the supply, and the limit is 3% (36 mV) per rail. Revision A's worst rail (VSS) therefore leaves 2.88% (34.6 mV) of its budget for the chip's grid down to the block's pins, and revision B's leaves 2.93% (35.1 mV).
+The IR drop is measured from the TopMetal1 pins with every pin shape held at the supply, and the limit is 3% (36 mV) per rail. Revision A's worst rail (VSS) therefore leaves 2.93% (35.2 mV) of its budget for the chip's grid down to the block's pins, and revision B's leaves 2.92% (35.0 mV).
 
 Routing over the block
 ----------------------
@@ -435,12 +435,14 @@ The strip that revision B leaves along the south edge is 143.64 um high (38 rows
 Spare cells
 -----------
 
-Both revisions carry 48 groups of spare cells for a later metal-only change (the floorplan section of the specification gives the mix and spread). The spares add no port and no pin, and they lie inside the outline, so the LEF abstract's pins and obstructions are those of a block without them. Their inputs are tied inside the block and their outputs are open, so they add no timing arc. The spare flops join the scan chains and the clock trees, which is why the chain lengths and insertion delays on this page differ from release 1.0's. views/carina_lrt/carina_lrt_spares.txt and views/carina_lrt_revb/carina_lrt_spares.txt give each spare's name, cell, group and lower-left position in um, from the final database.
+Both revisions carry 48 groups of spare cells for a later metal-only change (the floorplan section of the specification gives the mix and spread). The spares add no port and lie inside the outline, and their inputs are tied inside the block and their outputs are open, so they add no pin and no timing arc. The spare flops join the scan chains and the clock trees, which is why the chain lengths and insertion delays on this page differ from release 1.0's.
+
+The pins themselves moved in release 1.1. The flow places them after global placement, next to the logic that they reach, so the new placement reordered 93 of the 291 signal pins along their edges: 80 north pins by up to 187 um, 12 east pins by up to 10.5 um and one south pin by 2.4 um. Every pin keeps its edge, layer and window, and the west pins did not move. A chip floorplanned on release 1.0's pin table must take release 1.1's (views/carina_lrt/carina_lrt_pins.txt). views/carina_lrt/carina_lrt_spares.txt and views/carina_lrt_revb/carina_lrt_spares.txt give each spare's name, cell, group and lower-left position in um, from the final database.
 
 Hand-off views
 --------------
 
-``make handoff`` and ``make handoff-revb`` write each revision's views from its final database into build/carina_lrt/handoff and build/carina_lrt_revb/handoff, and rebuild them whenever the database, the scripts or the library settings change. ``make views`` then copies the LEF, the Liberty models and the pin table of each revision into views/carina_lrt and views/carina_lrt_revb, where they are committed. Each committed file names the target that generated it in its first line.
+``make handoff`` and ``make handoff-revb`` write each revision's views from its final database into build/carina_lrt/handoff and build/carina_lrt_revb/handoff, and rebuild them whenever the database, the scripts or the library settings change. ``make views`` then copies the LEF, the Liberty models, the pin table and the spare table of each revision into views/carina_lrt and views/carina_lrt_revb, where they are committed. Each committed file names the target that generated it in its first line.
 
 .. list-table::
    :header-rows: 1
@@ -459,6 +461,8 @@ Hand-off views
      - timing models at the three corners
    * - carina_lrt_pins.txt
      - pin placement table
+   * - carina_lrt_spares.txt
+     - spare cells: name, cell, group and lower-left position
    * - carina_lrt_func_slow.sdc to carina_lrt_shift_fast.sdc
      - stand-alone constraints for each mode and corner
    * - carina_lrt.sha256
