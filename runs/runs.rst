@@ -190,6 +190,33 @@ uncertainty. Area is placed standard-cell area without the macros.
      - 0
      - 0 (router), 0 in the kit's main deck
      - 1,513,900
+   * - :doc:`r16_spares`, global-route trials
+     - 892ece7 to 9f9b3a6, clock-tree databases of 892ece7 (scratch folders)
+     - global route
+     - A -1.461 to -0.119, B -2.920 to -0.007
+     - see the record
+     - not read
+     - 0
+     - not run
+     - not read
+   * - :doc:`r16_spares`, revision A
+     - 9f9b3a6, sign-off at ad7409e
+     - GDS, sign-off, release
+     - +0.099 (sign-off)
+     - 0
+     - +0.053
+     - 0
+     - 0 (router), 0 in the kit's main deck
+     - 1,513,000
+   * - :doc:`r16_spares`, revision B
+     - 9f9b3a6, sign-off at ad7409e
+     - GDS, sign-off, release
+     - +0.098 (sign-off)
+     - 0
+     - +0.050
+     - 0
+     - 0 (router), 0 in the kit's main deck
+     - 1,517,100
 
 Hold in runs 2, 3, 4 and 6 is reported before the clock tree and before any
 hold repair, so its negative figures are expected at that stage. The DRC count is the
