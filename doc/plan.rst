@@ -652,7 +652,7 @@ There are 48 groups. 32 lie on an 8 x 4 grid over the core, each at the nearest 
 
 The 48 groups hold 784 spare logic cells, 96 diodes and 256 tie cells, 14,170 um2 in all. The logic cells are 1.1% of the 73,876 synthesized cells without ABC's buffers, which is the usual budget. The area raises utilization by about 0.4 points on revision A and 0.5 on revision B. The spares draw leakage only.
 
-Every spare is placed on legal sites and fixed (FIRM) after global placement, before the scan chains are stitched. Gates, diodes and tie cells are dont_touch, their inputs are tied low and their outputs are left open. Repair, the clock tree, routing and the ECO therefore leave them unsized, unmoved and unbuffered. The spare flops are scan flops on the clock of the logic around them, with D tied low and RESET_B tied high. They are not dont_touch, because a dont_touch flop stops the tree builder, so they are clocked by the tree and stitched into the chains like every other flop. A tied D makes a flop count as a synchronizer's first stage, so spare flops that would end a chain are moved to its head. The scan checks count them in every flop scanned.
+Every spare is placed on legal sites and fixed (FIRM) after global placement, before the scan chains are stitched. Gates, diodes and tie cells are dont_touch, their inputs are tied low and their outputs are left open. Repair, the clock tree, routing and the ECO therefore leave them unsized, unmoved and unbuffered. The spare flops are scan flops on the clock of the logic around them, with D tied low and RESET_B tied high. They are not dont_touch, because a dont_touch flop stops the tree builder, so they are clocked by the tree and stitched into the chains like every other flop. Repair can therefore reset a spare flop's FIRM status (one flop of revision B in run 16), and the spare check reports it. A tied D makes a flop count as a synchronizer's first stage, so spare flops that would end a chain are moved to its head. The scan checks count them in every flop scanned.
 
 An antenna violation on a rerouted net is mended first by the router's layer change, as in the flow's own antenna rounds. Where that is not enough, a spare diode of the nearest group is taken off its tie and joined to the net.
 
