@@ -56,11 +56,10 @@ Release 1.0 is commit 74ac324, signed off on both levels from run 15
 (runs/r15_clean_signoff.rst). It has no spare cells.
 
 `make ci` runs the sources' sign-off and the placement side by side on seven
-threads each. A local `.ci/run` on a fresh clone of 43a09c3 with an empty HOME
-passed in 1,022 s on an otherwise idle machine, before the spares. CI now also
-runs check-spares and its self-test on the placed database. Revision A's
-placement took 854 s in run 16 (546 s in run 15) while other runs shared the
-machine, so the CI time with spares has not been measured on an idle machine.
+threads each, then the placed-design checks (now with check-spares and its
+self-test) and the early sign-off of both levels. A local `.ci/run` on a fresh
+clone of 7370a21 with an empty HOME passed in 1,279 s on an otherwise idle
+machine (1,022 s before the spares, on 43a09c3). Placement is the longest step.
 
 ## RTL freeze
 
