@@ -171,6 +171,18 @@ ROUTE_SETTINGS = $(LIBRARY_SETTINGS) DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTIN
 ECO_SETTINGS = $(ROUTE_SETTINGS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ELECTRICAL_MARGIN_PCT ECO_BUFFER_CELL
 GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 
+# GDS from the final DEF; $(1) is the build folder
+define gds_rule
+$(1)/final.gds: $(1)/final.odb
+	@mkdir -p $(1)/logs
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(1)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --reference-dir $(1) \
+	  --map-files $(PLATFORM_DIR)/sg13g2.map
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(TIMED) klayout -zz -rd design_name=$(DESIGN_NAME) \
+	  -rd in_def=$(1)/final.def -rd in_files="$(GDS_FILES)" -rd seal_file= -rd out_file=$$@ \
+	  -rd tech_file=$(1)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(1)/logs/final_gds.log
+endef
+
 define back_end
 $(1)/6_cts.hash: $(1)/5_place.odb FORCE
 	$$(call input_hash,$$< flow/scripts/cts.tcl $(COMMON_SCRIPTS),$(CTS_SETTINGS))
@@ -216,15 +228,7 @@ $(1)/final.spef: $(1)/final_extract.hash
 	$(2) EXTRACT_ODB=$(1)/final.odb EXTRACT_STAGE=final $(TIMED) $(OPENROAD) flow/scripts/extract.tcl 2>&1 \
 	  | tee $(1)/logs/final_extract.log
 
-$(1)/final.gds: $(1)/final.odb
-	@mkdir -p $(1)/logs
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
-	  --output $(1)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --reference-dir $(1) \
-	  --map-files $(PLATFORM_DIR)/sg13g2.map
-	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(TIMED) klayout -zz -rd design_name=$(DESIGN_NAME) \
-	  -rd in_def=$(1)/final.def -rd in_files="$(GDS_FILES)" -rd seal_file= -rd out_file=$$@ \
-	  -rd tech_file=$(1)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(1)/logs/final_gds.log
-
+$(call gds_rule,$(1))
 endef
 
 $(eval $(call back_end,$(BUILD_DIR),))
@@ -486,3 +490,91 @@ runs/carina_lrt_revb_floorplan.png: $(REVB_DIR)/final.odb flow/scripts/floorplan
 
 image-final: runs/carina_lrt_final.png runs/carina_lrt_revb_final.png runs/carina_lrt_floorplan.png \
   runs/carina_lrt_revb_floorplan.png
+
+# release 1.2: the metal-only change
+# The fixes to the frozen RTL and testbench are patches in eco/, applied to a copy under build/.
+# The copy gets its own synthesis, so that no base stage sees a patch.
+ECO_SRC = build/eco/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_A = build/carina_lrt_eco
+ECO_B = build/carina_lrt_revb_eco
+BASE_SOURCES = $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh tests/cases/*)) design.json
+
+.PHONY: eco-sources eco-synth
+build/eco/src.hash: FORCE
+	$(call input_hash,$(BASE_SOURCES) $(ECO_PATCHES),)
+
+build/eco/design.json: build/eco/src.hash
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r --parents $(BASE_SOURCES) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -N -d $(ECO_SRC) < $$patch || exit 1; done
+	$(PYTHON_EXE) -c 'import json, sys; d = json.load(open("design.json")); \
+	  moved = lambda names: ["$(ECO_SRC)/" + name for name in names]; \
+	  d["files"] = moved(d["files"]); d["bench"]["files"] = moved(d["bench"]["files"]); \
+	  d["bench"]["inc"] = moved(d["bench"]["inc"]); json.dump(d, sys.stdout, indent=2)' > $@.tmp
+	mv $@.tmp $@
+
+eco-sources: build/eco/design.json
+
+# the patched RTL through the base's synthesis settings, into the ECO's own folder
+eco-synth: build/eco/design.json
+	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_A) VERILOG_FILES="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" \
+	  $(ECO_A)/1_synth.v
+
+# The edits are Tcl on the base's final database. Revision B adds its hclk repeaters.
+ECO_EDITS_A = eco/logic.tcl
+ECO_EDITS_B = eco/logic.tcl eco/hclk_revb.tcl
+ECO_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+ECO_ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER DRT_END_ITERATION
+ECO_CLOCK_SLEW_NS = 0.150
+ECO_TIMING = $(foreach mode,func shift,$(foreach corner,slow fast typ,$(mode)_$(corner)))
+export ECO_CLOCK_SLEW_NS
+
+# $(1) is the ECO's folder, $(2) the base's folder and $(3) the edit scripts.
+define metal_eco
+$(1)/eco_edit.hash: $(2)/final.odb $(2)/base_record.ok FORCE
+	$$(call input_hash,$(2)/final.odb $(2)/5_place_spares.txt $(3) flow/scripts/metal_eco.tcl flow/scripts/load.tcl,)
+
+$(1)/eco_edit.odb $(1)/eco_edit.def $(1)/eco_touched.txt $(1)/eco_record.txt &: $(1)/eco_edit.hash
+	@mkdir -p $(1)/logs
+	BUILD_DIR=$(1) ECO_BASE_ODB=$(2)/final.odb SPARE_RECORD=$(2)/5_place_spares.txt ECO_EDITS="$(3)" \
+	  $(TIMED) $(OPENROAD) flow/scripts/metal_eco.tcl 2>&1 | tee $(1)/logs/9_metal_edit.log
+
+$(1)/eco_route.hash: $(1)/eco_edit.odb FORCE
+	$$(call input_hash,$(1)/eco_edit.odb $(1)/eco_edit.def $(1)/eco_touched.txt flow/scripts/metal_route.py,$(ECO_ROUTE_SETTINGS))
+
+$(1)/eco_routed.odb: $(1)/eco_route.hash
+	@mkdir -p $(1)/logs $(1)/reports
+	ECO_EDIT_ODB=$(1)/eco_edit.odb ECO_EDIT_DEF=$(1)/eco_edit.def ECO_TOUCHED=$(1)/eco_touched.txt \
+	  ECO_ROUTED_DEF=$(1)/eco_routed.def ECO_ROUTED_ODB=$$@ ECO_ROUTE_REPORT=$(1)/reports/eco_route \
+	  ECO_LEFS="$(ECO_LEFS)" $(TIMED) openroad -python -no_splash -exit -threads $(NUM_CORES) flow/scripts/metal_route.py \
+	  2>&1 | tee $(1)/logs/9_metal_route.log
+
+$(1)/final.odb: $(1)/eco_routed.odb
+	BUILD_DIR=$(1) $(TIMED) $(OPENROAD) flow/scripts/metal_final.tcl 2>&1 | tee $(1)/logs/9_metal_final.log
+
+$(1)/final_extract.hash: $(1)/final.odb FORCE
+	$$(call input_hash,$(1)/final.odb flow/scripts/extract.tcl $(COMMON_SCRIPTS),$(LIBRARY_SETTINGS))
+
+$(1)/final.spef: $(1)/final_extract.hash
+	BUILD_DIR=$(1) EXTRACT_ODB=$(1)/final.odb EXTRACT_STAGE=final $(TIMED) $(OPENROAD) flow/scripts/extract.tcl 2>&1 \
+	  | tee $(1)/logs/final_extract.log
+
+$(foreach run,$(ECO_TIMING),$(1)/reports/eco_timing_$(run).txt): $(1)/reports/eco_timing_%.txt: $(1)/final.spef \
+  flow/scripts/metal_timing.tcl
+	BUILD_DIR=$(1) SIGNOFF_MODE=$$(word 1,$$(subst _, ,$$*)) ECO_CORNER=$$(word 2,$$(subst _, ,$$*)) \
+	  ECO_RECORD=$(1)/eco_record.txt $(OPENROAD) flow/scripts/metal_timing.tcl > $(1)/logs/eco_timing_$$*.log 2>&1 || \
+	  { tail -n 5 $(1)/logs/eco_timing_$$*.log; exit 1; }
+
+$(call gds_rule,$(1))
+endef
+
+$(eval $(call metal_eco,$(ECO_A),$(BUILD_DIR),$(ECO_EDITS_A)))
+$(eval $(call metal_eco,$(ECO_B),$(REVB_DIR),$(ECO_EDITS_B)))
+
+.PHONY: eco eco-revb eco-timing eco-timing-revb
+eco: $(ECO_A)/final.gds
+eco-revb: $(ECO_B)/final.gds
+eco-timing: $(foreach run,$(ECO_TIMING),$(ECO_A)/reports/eco_timing_$(run).txt)
+eco-timing-revb: $(foreach run,$(ECO_TIMING),$(ECO_B)/reports/eco_timing_$(run).txt)

@@ -31,6 +31,54 @@ if {[dict size $planned] == 0 || $groups == 0} {
   error "$::env(SPARE_RECORD) holds no spare cells"
 }
 
+# a metal-only change's record of used spares and changed pins
+set used [dict create]
+set recorded_pins [dict create]
+if {[info exists ::env(ECO_RECORD)]} {
+  set record [open $::env(ECO_RECORD) r]
+  while {[gets $record line] >= 0} {
+    switch -- [lindex $line 0] {
+      "#" - net {}
+      spare { dict set used [lindex $line 1] [lindex $line 4] }
+      pin {
+        lassign $line - inst pin net
+        dict set recorded_pins $inst/$pin $net
+      }
+      default { error "unparsed line in $::env(ECO_RECORD): $line" }
+    }
+  }
+  close $record
+  if {[dict size $recorded_pins] == 0} {
+    error "$::env(ECO_RECORD) records no pin"
+  }
+  dict for {pin_name net_name} $recorded_pins {
+    set split [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    set pin [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]}]
+    set actual [expr {$pin eq "NULL" || [$pin getNet] eq "NULL" ? "-" : [[$pin getNet] getName]}]
+    if {$actual ne $net_name} {
+      miss "$pin_name is on $actual, recorded on $net_name"
+    }
+  }
+  dict for {name role} $used {
+    if {![dict exists $planned $name]} {
+      miss "$name is recorded as used ($role) but is no spare"
+    }
+  }
+}
+
+proc recorded {inst pin} {
+  return [dict exists $::recorded_pins [$inst getName]/[[$pin getMTerm] getName]]
+}
+
+# A spare that the record does not list must still look unused.
+proc unused_miss {inst text} {
+  if {[info exists ::env(ECO_RECORD)] && ![dict exists $::used [$inst getName]]} {
+    append text " (a spare that the ECO record does not list)"
+  }
+  miss $text
+}
+
 # presence, cell and position
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]] && ![dict exists $planned [$inst getName]]} {
@@ -108,19 +156,22 @@ foreach inst $present {
       miss "$name is not dont_touch"
     }
     foreach pin [$inst getITerms] {
+      if {[recorded $inst $pin]} {
+        continue
+      }
       if {[$pin isInputSignal] && [tie_level $pin] ne "lo"} {
-        miss "$name/[[$pin getMTerm] getName] is not tied low"
+        unused_miss $inst "$name/[[$pin getMTerm] getName] is not tied low"
       }
       if {[$pin isOutputSignal] && ![unloaded $pin]} {
-        miss "$name/[[$pin getMTerm] getName] drives a load"
+        unused_miss $inst "$name/[[$pin getMTerm] getName] drives a load"
       }
     }
     continue
   }
   incr flops
   foreach {pin level} {D lo RESET_B hi} {
-    if {[tie_level [$inst findITerm $pin]] ne $level} {
-      miss "$name/$pin is not tied [dict get {lo low hi high} $level]"
+    if {![recorded $inst [$inst findITerm $pin]] && [tie_level [$inst findITerm $pin]] ne $level} {
+      unused_miss $inst "$name/$pin is not tied [dict get {lo low hi high} $level]"
     }
   }
   set clocks [lmap clock [get_property [get_pins $name/CLK] clocks] {get_name $clock}]
@@ -136,7 +187,7 @@ foreach inst $present {
 set kinds [dict create]
 foreach inst $present {
   set cell [[$inst getMaster] getName]
-  if {$cell in {sg13g2_tielo sg13g2_tiehi}} {
+  if {$cell in {sg13g2_tielo sg13g2_tiehi} || [dict exists $used [$inst getName]]} {
     continue
   }
   set box [$inst getBBox]
@@ -179,6 +230,9 @@ if {$worst_um > $::env(SPARE_REACH_UM)} {
     [lrange $worst_at 1 2] $worst_um [lindex $worst_at 0] $::env(SPARE_REACH_UM)]
 }
 
+if {[dict size $used]} {
+  puts "spares used by the metal-only change: [dict size $used], the distance rule counts only the others"
+}
 puts [format "spares: %d groups, %d cells, %d gates, %d flops, %d kinds; worst distance %.0f um (%s at %s um) over %d row points, limit %s um" \
   $groups [dict size $planned] $gates $flops [dict size $kinds] $worst_um [lindex $worst_at 0] [lrange $worst_at 1 2] \
   $samples $::env(SPARE_REACH_UM)]

@@ -28,6 +28,20 @@ odb::dbInst_destroy $removed
 foreach net $held {
   $net setDoNotTouch 1
 }
+
+# with a metal-only change's record, one more spare is put to use without being recorded
+set expected 3
+if {[info exists ::env(ECO_RECORD)]} {
+  set unlisted [$block findInst spare_grid00_7]
+  set tie [[$unlisted findITerm A] getNet]
+  $tie setDoNotTouch 0
+  $unlisted setDoNotTouch 0
+  [$unlisted findITerm A] disconnect
+  [$unlisted findITerm A] connect [[[$block findInst spare_grid00_0] findITerm CLK] getNet]
+  $unlisted setDoNotTouch 1
+  $tie setDoNotTouch 1
+  incr expected
+}
 write_db $bad_db
 
 set ::env(CHECK_ODB) $bad_db
@@ -44,14 +58,18 @@ file delete $bad_db
 puts [join [lsearch -all -inline [split $output \n] *MISS*] \n]
 
 set caught 0
-foreach pattern {"*MISS spare_grid05_2 moved*" "*MISS spare_regs0_3/A is not tied low*" "*MISS spare_fft1_0 is missing*"} {
+set patterns {"*MISS spare_grid05_2 moved*" "*MISS spare_regs0_3/A is not tied low*" "*MISS spare_fft1_0 is missing*"}
+if {$expected == 4} {
+  lappend patterns "*MISS spare_grid00_7/A is not tied low (a spare that the ECO record does not list)*"
+}
+foreach pattern $patterns {
   if {[string match $pattern $output]} {
     incr caught
   }
 }
-if {$status == 1 && $caught == 3} {
-  puts "check_spares_selftest: the moved, untied and missing spares were caught"
+if {$status == 1 && $caught == $expected} {
+  puts "check_spares_selftest: all $expected faults were caught"
   exit 0
 }
-puts "check_spares_selftest: $caught of 3 faults caught (exit status $status)"
+puts "check_spares_selftest: $caught of $expected faults caught (exit status $status)"
 exit 1
