@@ -130,8 +130,10 @@ check-placed: $(BUILD_DIR)/5_place.odb
 # continuous integration
 SIGNOFF_JOBS ?= 8
 .PHONY: ci test check-placed
-test:
+test: eco-sources
 	signoff run signoff/carina_lrt.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/test
+	signoff run signoff/carina_lrt_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/test_eco_sources
+	signoff run signoff/carina_lrt_revb_eco.toml --only lock,design -j $(SIGNOFF_JOBS) --out build/signoff/test_eco_revb_sources
 
 # The sign-off of the sources and the placement take most of the time, so they run side by side
 # on seven threads each. The sub-makes start without DONT_USE_CELLS, which the platform appends to.
@@ -370,26 +372,28 @@ scan-sim-final: $(BUILD_DIR)/final.odb
 scan-sim-final-revb: $(REVB_DIR)/final.odb
 	$(SCAN_SIM) --odb $< --work $(REVB_DIR)/sim/scan_final
 
-OWN_CHECKS = check-final check-final-revb scan-sim-final scan-sim-final-revb scan-sim-selftest reset-sim \
-  reset-sim-selftest reset-domains reset-domains-selftest check-floorplan-selftest check-pins-revb-selftest check-spares-selftest \
-  fit-time fit-time-selftest check-liberty check-liberty-revb check-liberty-selftest mutant-proofs mutant-proofs-selftest
+OWN_CHECKS = base-check base-check-revb base-check-selftest check-final-eco check-final-eco-revb check-spares-eco-selftest \
+  check-spares-selftest scan-sim-final-eco scan-sim-final-eco-revb scan-sim-selftest reset-sim-eco reset-sim-selftest \
+  reset-domains-eco reset-domains-selftest check-floorplan-selftest check-pins-revb-selftest fit-time-eco fit-time-selftest \
+  check-liberty-eco check-liberty-eco-revb check-liberty-selftest mutant-proofs mutant-proofs-selftest
 
-# Every level is built to GDS and signed off, and every check runs even when an earlier one fails,
-# so that one run lists all misses.
+# The release is the metal-only change: both bases are rebuilt (make finds them current when their
+# inputs are unchanged) and checked against their records, both ECOs run, and the ECO levels are
+# signed off. Every check runs even when an earlier one fails, so that one run lists all misses.
 # The testbench run and the project's own checks go alongside the two recorded runs, which share
 # runs/signoff.csv and so run one after the other. The checks' own make starts without
 # DONT_USE_CELLS, because the platform appends to it and a doubled list changes every stage's hash,
 # which rebuilt revision A under the checks of run 13.
-signoff: gds gds-revb handoff handoff-revb
+signoff: eco-synth eco eco-revb handoff-eco handoff-eco-revb eco-timing eco-timing-revb
 	@mkdir -p build/signoff; status=0; \
-	( signoff run signoff/carina_lrt.toml --only lock,design,bench,coverage,mutants -j 4 \
-	  --out build/signoff/test > build/signoff/test.log 2>&1 || echo "MISS signoff test"; \
+	( signoff run signoff/carina_lrt_eco.toml --only lock,design,bench,coverage,mutants -j 4 \
+	  --out build/signoff/test_eco > build/signoff/test_eco.log 2>&1 || echo "MISS signoff test"; \
 	  for check in $(OWN_CHECKS); do env -u DONT_USE_CELLS $(MAKE) --no-print-directory $$check || echo "MISS $$check"; done \
 	  ) > build/signoff/own_checks.log 2>&1 & side=$$!; \
-	signoff run signoff/carina_lrt.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/carina_lrt || status=1; \
-	signoff run signoff/carina_lrt_revb.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/carina_lrt_revb \
+	signoff run signoff/carina_lrt_eco.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/carina_lrt_eco || status=1; \
+	signoff run signoff/carina_lrt_revb_eco.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/carina_lrt_revb_eco \
 	  || status=1; \
-	wait $$side; tail -n 1 build/signoff/test.log; grep '^MISS ' build/signoff/own_checks.log; \
+	wait $$side; tail -n 1 build/signoff/test_eco.log; grep '^MISS ' build/signoff/own_checks.log; \
 	! grep -q '^MISS ' build/signoff/own_checks.log || status=1; \
 	exit $$status
 
@@ -578,3 +582,55 @@ eco: $(ECO_A)/final.gds
 eco-revb: $(ECO_B)/final.gds
 eco-timing: $(foreach run,$(ECO_TIMING),$(ECO_A)/reports/eco_timing_$(run).txt)
 eco-timing-revb: $(foreach run,$(ECO_TIMING),$(ECO_B)/reports/eco_timing_$(run).txt)
+include flow/base_record.mk
+
+# hand-off views and checks of the ECO levels
+$(eval $(call handoff_views,$(ECO_A),BUILD_DIR=$(ECO_A) ECO_RECORD=$(ECO_A)/eco_record.txt,handoff-eco))
+$(eval $(call handoff_views,$(ECO_B),BUILD_DIR=$(ECO_B) ECO_RECORD=$(ECO_B)/eco_record.txt,handoff-eco-revb))
+
+.PHONY: views-eco check-final-eco check-final-eco-revb check-spares-eco-selftest scan-sim-final-eco \
+  scan-sim-final-eco-revb check-liberty-eco check-liberty-eco-revb
+views-eco: handoff-eco handoff-eco-revb
+	@mkdir -p views/$(DESIGN_NAME)_eco views/$(DESIGN_NAME)_revb_eco
+	cp $(addprefix $(ECO_A)/handoff/,$(HANDOFF_VIEWS)) views/$(DESIGN_NAME)_eco/
+	cp $(addprefix $(ECO_B)/handoff/,$(HANDOFF_VIEWS)) views/$(DESIGN_NAME)_revb_eco/
+
+check-final-eco: $(ECO_A)/final.odb
+	CHECK_ODB=$< CHECK_STAGE=final $(OPENROAD) flow/check_floorplan.tcl
+	CHECK_ODB=$< SPARE_RECORD=$(BUILD_DIR)/5_place_spares.txt ECO_RECORD=$(ECO_A)/eco_record.txt \
+	  $(OPENROAD) flow/check_spares.tcl
+
+check-final-eco-revb: $(ECO_B)/final.odb $(REVA_PINS)
+	CHECK_ODB=$< CHECK_STAGE=final REVISION=b TARGET_UTILIZATION=$(REVB_TARGET_UTILIZATION) $(OPENROAD) flow/check_floorplan.tcl
+	CHECK_ODB=$< REVA_PINS=$(REVA_PINS) $(OPENROAD) flow/check_pins_revb.tcl
+	CHECK_ODB=$< SPARE_RECORD=$(REVB_DIR)/5_place_spares.txt ECO_RECORD=$(ECO_B)/eco_record.txt \
+	  $(OPENROAD) flow/check_spares.tcl
+
+check-spares-eco-selftest: $(ECO_A)/final.odb
+	CHECK_ODB=$< SPARE_RECORD=$(BUILD_DIR)/5_place_spares.txt ECO_RECORD=$(ECO_A)/eco_record.txt \
+	  $(OPENROAD) flow/check_spares_selftest.tcl
+
+scan-sim-final-eco: $(ECO_A)/final.odb
+	$(SCAN_SIM) --odb $< --work $(ECO_A)/sim/scan_final
+
+scan-sim-final-eco-revb: $(ECO_B)/final.odb
+	$(SCAN_SIM) --odb $< --work $(ECO_B)/sim/scan_final
+
+check-liberty-eco: $(ECO_A)/handoff/$(DESIGN_NAME).sha256
+	$(call check_liberty,$(ECO_A),BUILD_DIR=$(ECO_A))
+
+check-liberty-eco-revb: $(ECO_B)/handoff/$(DESIGN_NAME).sha256
+	$(call check_liberty,$(ECO_B),BUILD_DIR=$(ECO_B))
+
+# the RTL checks on the patched copy
+.PHONY: reset-sim-eco reset-domains-eco fit-time-eco
+reset-sim-eco: eco-synth
+	$(RESET_SIM) --netlist $(ECO_A)/1_synth.v --work $(ECO_A)/sim/reset
+
+reset-domains-eco: eco-sources
+	$(MAKE) --no-print-directory reset-domains VERILOG_FILES="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" \
+	  RESET_DOMAINS_WORK=$(ECO_A)/reset_domains
+
+fit-time-eco: eco-sources
+	$(PYTHON_EXE) flow/fit_time.py --report build/signoff/test_eco/report.json \
+	  --lanes $(shell sed -n 's/.*parameter int SCAN_LANES = \([0-9]*\).*/\1/p' $(ECO_SRC)/rtl/carina_lrt.sv)

@@ -87,14 +87,34 @@ close $file
 puts "$table: [llength $rows] signal pins"
 
 # spare table
+# After a metal-only change, each spare that it used is marked with its role and its output's net.
+set roles [dict create]
+if {[info exists ::env(ECO_RECORD)]} {
+  set channel [open $::env(ECO_RECORD)]
+  foreach line [split [read $channel] "\n"] {
+    if {[lindex $line 0] eq "spare"} {
+      dict set roles [lindex $line 1] [lindex $line 4]
+    }
+  }
+  close $channel
+}
 set spares {}
 foreach inst [$block getInsts] {
   if {![regexp {^spare_(.+)_[^_]+$} [$inst getName] -> group]} {
     continue
   }
   set box [$inst getBBox]
-  lappend spares [list [$inst getName] [[$inst getMaster] getName] $group [um [$box xMin]] [um [$box yMin]] \
-    [$inst getOrient]]
+  set row [list [$inst getName] [[$inst getMaster] getName] $group [um [$box xMin]] [um [$box yMin]] [$inst getOrient]]
+  if {[dict exists $roles [$inst getName]]} {
+    set output "-"
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+        set output [[$pin getNet] getName]
+      }
+    }
+    lappend row used [dict get $roles [$inst getName]] $output
+  }
+  lappend spares $row
 }
 if {[llength $spares] == 0} {
   error "no spare cells in [stage_path final.odb]"
@@ -102,7 +122,7 @@ if {[llength $spares] == 0} {
 set table [file join $out ${name}_spares.txt]
 set file [open $table w]
 puts $file "# $generated"
-puts $file "# name cell group x_um y_um orientation"
+puts $file "# name cell group x_um y_um orientation[expr {[dict size $roles] ? { [used role output_net]} : {}}]"
 foreach row [lsort -dictionary -index 0 $spares] {
   puts $file [join $row " "]
 }
