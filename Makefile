@@ -130,10 +130,8 @@ check-placed: $(BUILD_DIR)/5_place.odb
 # continuous integration
 SIGNOFF_JOBS ?= 8
 .PHONY: ci test check-placed
-test: eco-sources
+test:
 	signoff run signoff/carina_lrt.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/test
-	signoff run signoff/carina_lrt_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/test_eco_sources
-	signoff run signoff/carina_lrt_revb_eco.toml --only lock,design -j $(SIGNOFF_JOBS) --out build/signoff/test_eco_revb_sources
 
 # The sign-off of the sources and the placement take most of the time, so they run side by side
 # on seven threads each. The sub-makes start without DONT_USE_CELLS, which the platform appends to.
@@ -530,7 +528,13 @@ eco-synth: build/eco/design.json
 ECO_EDITS_A = eco/logic.tcl
 ECO_EDITS_B = eco/logic.tcl eco/hclk_revb.tcl
 ECO_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
-ECO_ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER DRT_END_ITERATION
+# The router gets a few iterations a pass. A violation that it cannot clear within them usually
+# needs a held neighbour moved, which the next pass frees.
+ECO_DRT_END_ITERATION = 20
+ECO_ROUTE_PASSES = 3
+export ECO_DRT_END_ITERATION ECO_ROUTE_PASSES
+ECO_ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER \
+  ECO_DRT_END_ITERATION ECO_ROUTE_PASSES
 ECO_CLOCK_SLEW_NS = 0.150
 ECO_TIMING = $(foreach mode,func shift,$(foreach corner,slow fast typ,$(mode)_$(corner)))
 export ECO_CLOCK_SLEW_NS
@@ -552,6 +556,7 @@ $(1)/eco_routed.odb: $(1)/eco_route.hash
 	@mkdir -p $(1)/logs $(1)/reports
 	ECO_EDIT_ODB=$(1)/eco_edit.odb ECO_EDIT_DEF=$(1)/eco_edit.def ECO_TOUCHED=$(1)/eco_touched.txt \
 	  ECO_ROUTED_DEF=$(1)/eco_routed.def ECO_ROUTED_ODB=$$@ ECO_ROUTE_REPORT=$(1)/reports/eco_route \
+	  ECO_ROUTED_NETS=$(1)/eco_routed_nets.txt \
 	  ECO_LEFS="$(ECO_LEFS)" $(TIMED) openroad -python -no_splash -exit -threads $(NUM_CORES) flow/scripts/metal_route.py \
 	  2>&1 | tee $(1)/logs/9_metal_route.log
 

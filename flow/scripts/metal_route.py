@@ -42,53 +42,104 @@ def wire_shapes(net):
     return sorted(set(shapes))
 
 
-# scratch session
-tech = Tech()
-for lef in os.environ["ECO_LEFS"].split():
-    tech.readLef(lef)
-scratch = Design(tech)
-scratch.readDef(edit_def)
-scratch_block = scratch.getBlock()
+# The path iterator leaves out the router's patches (RECT in the DEF), so they are read from the
+# DEF's text and held as well.
+def def_patches(path):
+    text = open(path).read()
+    start = text.index("\nNETS ")
+    end = text.index("\nEND NETS", start)
+    patches = {}
+    point = r"\(\s+(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s+\)"
+    pattern = re.compile(r"(?:ROUTED|NEW)\s+(\S+)\s+" + point + r"\s+RECT\s+\(\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+\)")
+    for entry in re.split(r"\n(?=\s*- )", text[start:end])[1:]:
+        found = pattern.findall(entry)
+        if not found:
+            continue
+        name = entry.split()[1]
+        for layer, x, y, dx1, dy1, dx2, dy2 in found:
+            if "*" in (x, y):
+                raise RuntimeError(f"{name}: a patch at a relative point is not read")
+            x, y = int(x), int(y)
+            patches.setdefault(name, []).append((layer, x + int(dx1), y + int(dy1), x + int(dx2), y + int(dy2)))
+    return patches
 
-started = time.time()
-held = 0
-for net in scratch_block.getNets():
-    if net.isSpecial() or net.getName() in touched:
-        continue
-    wire = net.getWire()
-    if wire is None:
-        continue
-    special = odb.dbSWire_create(net, "ROUTED")
-    for shape in path_shapes(wire):
-        if shape.isVia():
-            x, y = shape.getViaXY()
-            odb.dbSBox_create(special, shape.getTechVia() or shape.getVia(), x, y, "NONE")
-        else:
-            odb.dbSBox_create(special, shape.getTechLayer(), shape.xMin(), shape.yMin(),
-                              shape.xMax(), shape.yMax(), "NONE")
-    odb.dbWire_destroy(wire)
-    net.setSpecial()
-    held += 1
-print(f"held {held} nets as special wires in {time.time() - started:.1f} s")
 
-missing = sorted(name for name in touched if scratch_block.findNet(name) is None)
-if missing:
-    sys.exit(f"touched nets not in the edited layout: {' '.join(missing)}")
+def hold(block, free, patches):
+    tech = block.getDataBase().getTech()
+    held = 0
+    held_patches = 0
+    for net in block.getNets():
+        if net.isSpecial() or net.getName() in free:
+            continue
+        wire = net.getWire()
+        if wire is None:
+            continue
+        special = odb.dbSWire_create(net, "ROUTED")
+        for shape in path_shapes(wire):
+            if shape.isVia():
+                x, y = shape.getViaXY()
+                odb.dbSBox_create(special, shape.getTechVia() or shape.getVia(), x, y, "NONE")
+            else:
+                odb.dbSBox_create(special, shape.getTechLayer(), shape.xMin(), shape.yMin(),
+                                  shape.xMax(), shape.yMax(), "NONE")
+        for layer, x1, y1, x2, y2 in patches.get(net.getName(), []):
+            odb.dbSBox_create(special, tech.findLayer(layer), x1, y1, x2, y2, "NONE")
+            held_patches += 1
+        odb.dbWire_destroy(wire)
+        net.setSpecial()
+        held += 1
+    return held, held_patches
 
-# route the touched nets
+
+# nets named in the router's violation report
+def violation_nets(path):
+    names = set()
+    for line in open(path):
+        if line.strip().startswith("srcs:"):
+            names.update(word[4:] for word in line.split() if word.startswith("net:"))
+    return names
+
+
+# Each pass routes the free nets in a fresh scratch session. Where the router is left with
+# violations, the held nets that it names are freed for the next pass, which the record then lists.
+patches = def_patches(edit_def)
+free = set(touched)
+passes = int(os.environ["ECO_ROUTE_PASSES"])
 layers = f"{os.environ['MIN_ROUTING_LAYER']}-{os.environ['MAX_ROUTING_LAYER']}"
-for command in [
-    f"set_routing_layers -signal {layers}",
-    f"set_global_routing_layer_adjustment Metal2 {os.environ['GRT_ADJUST_METAL2']}",
-    f"set_global_routing_layer_adjustment Metal3 {os.environ['GRT_ADJUST_METAL3']}",
-    f"set_global_routing_layer_adjustment Metal4-Metal5 {os.environ['GRT_ADJUST_UPPER']}",
-    "global_route -verbose",
-    f"detailed_route -output_drc {report}_drc.rpt -droute_end_iter {os.environ['DRT_END_ITERATION']} -verbose 1",
-    f"check_antennas -report_file {report}_antennas.rpt",
-]:
-    scratch.evalTclString(command)
-violations = int(scratch.evalTclString("detailed_route_num_drvs"))
-unrouted = sorted(name for name in touched
+for number in range(1, passes + 1):
+    tech = Tech()
+    for lef in os.environ["ECO_LEFS"].split():
+        tech.readLef(lef)
+    scratch = Design(tech)
+    scratch.readDef(edit_def)
+    scratch_block = scratch.getBlock()
+    missing = sorted(name for name in free if scratch_block.findNet(name) is None)
+    if missing:
+        sys.exit(f"touched nets not in the edited layout: {' '.join(missing)}")
+    started = time.time()
+    held, held_patches = hold(scratch_block, free, patches)
+    print(f"pass {number}: held {held} nets and {held_patches} patches in {time.time() - started:.1f} s, "
+          f"{len(free)} nets free")
+    for command in [
+        f"set_routing_layers -signal {layers}",
+        f"set_global_routing_layer_adjustment Metal2 {os.environ['GRT_ADJUST_METAL2']}",
+        f"set_global_routing_layer_adjustment Metal3 {os.environ['GRT_ADJUST_METAL3']}",
+        f"set_global_routing_layer_adjustment Metal4-Metal5 {os.environ['GRT_ADJUST_UPPER']}",
+        "global_route -verbose",
+        f"detailed_route -output_drc {report}_drc.rpt -droute_end_iter {os.environ['ECO_DRT_END_ITERATION']} -verbose 1",
+    ]:
+        scratch.evalTclString(command)
+    violations = int(scratch.evalTclString("detailed_route_num_drvs"))
+    print(f"pass {number}: {violations} router violations")
+    released = {name for name in violation_nets(f"{report}_drc.rpt") - free
+                if scratch_block.findNet(name) is not None and name not in ("VDD", "VSS")}
+    if violations == 0 or not released or number == passes:
+        break
+    print(f"pass {number}: freed for the next pass: {' '.join(sorted(released))}")
+    free |= released
+
+antennas = int(scratch.evalTclString(f"check_antennas -report_file {report}_antennas.rpt"))
+unrouted = sorted(name for name in free
                   if scratch_block.findNet(name).getWire() is None
                   and len(scratch_block.findNet(name).getITerms()) + len(scratch_block.findNet(name).getBTerms()) > 1)
 scratch.writeDef(routed_def)
@@ -190,13 +241,13 @@ def routing_words(words):
 
 
 text = open(routed_def).read()
-entries = net_entries(text, touched)
+entries = net_entries(text, free)
 database = odb.dbDatabase.create()
 odb.read_db(database, edit_odb)
 block = database.getChip().getBlock()
 copied = 0
 differs = []
-for name in sorted(touched):
+for name in sorted(free):
     net = block.findNet(name)
     words = entries.get(name, [])
     routing, rule_name = routing_words(words)
@@ -208,13 +259,19 @@ for name in sorted(touched):
         differs.append(name)
 
 odb.write_db(database, routed_odb)
+with open(os.environ["ECO_ROUTED_NETS"], "w") as listing:
+    listing.write("".join(f"{name}\n" for name in sorted(free)))
 with open(f"{report}_summary.txt", "w") as summary:
+    summary.write(f"passes {number}\n")
     summary.write(f"held nets {held}\n")
+    summary.write(f"held patches {held_patches}\n")
     summary.write(f"touched nets {len(touched)}\n")
+    summary.write(f"nets freed by violations {len(free - touched)} {' '.join(sorted(free - touched))}\n")
     summary.write(f"routed nets copied {copied}\n")
     summary.write(f"unrouted touched nets {len(unrouted)} {' '.join(unrouted)}\n")
     summary.write(f"copies that differ {len(differs)} {' '.join(differs)}\n")
     summary.write(f"router violations {violations}\n")
+    summary.write(f"antenna violations {antennas}\n")
 print(open(f"{report}_summary.txt").read())
-if unrouted or differs or violations:
+if unrouted or differs or violations or antennas:
     sys.exit("metal route failed: see the summary above")

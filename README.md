@@ -22,6 +22,16 @@ are runs/carina_lrt_final.png and runs/carina_lrt_revb_final.png.
 
 ## Status
 
+Release 1.2 (a metal-only change on run 16's base layers) is in progress and
+not given. The ECO stages exist (Makefile, flow/scripts/metal_*.tcl and
+metal_route.py, eco/), and eco/base/ holds run 16's instance records, which a
+clean rebuild of both bases from a fresh clone of 3884f2e matched exactly.
+Open: the RTL and testbench patches (eco/*.patch) are not written yet, so the
+ECO levels' bench fails and `make test` does not yet run it; revision A's ECO
+route ends with one router violation after two passes (revision B's routes
+clean, and its hclk repeaters take the seven far sinks from 249 to 33 ps of
+slew at typical); neither ECO level has been signed off.
+
 Release 1.1 adds spare cells to both revisions for a later metal-only change
 (the specification, Floorplan, Spare cells). It is not signed off: the spares
 are in place and checked, but two new bench tests fail on the frozen RTL and
