@@ -88,11 +88,20 @@ proc find_net {name} {
   return $net
 }
 
-proc find_pin {inst_name pin_name} {
-  set inst [$::block findInst $inst_name]
+# the database keeps the bus brackets of flattened names escaped
+proc find_inst {name} {
+  set inst [$::block findInst $name]
   if {$inst eq "NULL"} {
-    error "no instance $inst_name in the base"
+    set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
   }
+  if {$inst eq "NULL"} {
+    error "no instance $name in the base"
+  }
+  return $inst
+}
+
+proc find_pin {inst_name pin_name} {
+  set inst [find_inst $inst_name]
   set pin [$inst findITerm $pin_name]
   if {$pin eq "NULL"} {
     error "$inst_name has no pin $pin_name"
@@ -104,6 +113,7 @@ proc find_pin {inst_name pin_name} {
 proc eco_connect {inst_name pin_name net} {
   set pin [find_pin $inst_name $pin_name]
   set inst [$pin getInst]
+  set inst_name [$inst getName]
   set old [$pin getNet]
   set kept {}
   foreach object [list $inst $old $net] {
