@@ -630,4 +630,9 @@ While hresetn is low, the slave drives ahb_readyout = 1, ahb_resp = OKAY, ahb_rd
 
 An interrupt raised before a core reset falls within three hclk edges of its assertion, because the reset clears IRQ_STATUS.
 
-A core reset shorter than the 60 ns minimum is outside this specification. It clears the core logic and the bridge's core half, but core-ready can stay high, because the core-ready synchronizer may never sample core_rst_n low. The bridge's hclk half then keeps a request raised, and the core half, which serves a request only after it has seen the request line low, never answers it. A transfer in progress at that time keeps ahb_readyout at 0 until hresetn is asserted or core_rst_n is held low for at least 60 ns, which ends the transfer with ERROR.
+A core reset shorter than the 60 ns minimum is outside this specification. It clears the core logic and the bridge's core half, but core-ready can stay high, because the core-ready synchronizer may never sample core_rst_n low. After the pulse the core half serves a request only once it has seen the request line low, so a transfer in progress ends in one of two ways:
+
+* A transfer whose request rose before the core half saw the line low is never answered. ahb_readyout stays 0 until hresetn is asserted or core_rst_n is held low for at least 60 ns, which ends the transfer with ERROR.
+* A transfer whose request rises later is served like any other, by the register file as the reset left it. This can happen to a transfer that directly follows another one, because its request waits until the acknowledge of the one before has fallen. A read of GAIN then returns its reset value 0x2000 with OKAY, and a write takes effect after the reset.
+
+In both cases an access reaches the register file whole and at most once, and never while the core half is in reset.
