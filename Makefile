@@ -130,8 +130,10 @@ check-placed: $(BUILD_DIR)/5_place.odb
 # continuous integration
 SIGNOFF_JOBS ?= 8
 .PHONY: ci test check-placed
-test:
+test: eco-sources
 	signoff run signoff/carina_lrt.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/test
+	signoff run signoff/carina_lrt_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/test_eco_sources
+	signoff run signoff/carina_lrt_revb_eco.toml --only lock,design -j $(SIGNOFF_JOBS) --out build/signoff/test_eco_revb_sources
 
 # The sign-off of the sources and the placement take most of the time, so they run side by side
 # on seven threads each. The sub-makes start without DONT_USE_CELLS, which the platform appends to.
@@ -528,13 +530,19 @@ eco-synth: build/eco/design.json
 ECO_EDITS_A = eco/logic.tcl
 ECO_EDITS_B = eco/logic.tcl eco/hclk_revb.tcl
 ECO_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
-# The router gets a few iterations a pass. A violation that it cannot clear within them usually
-# needs a held neighbour moved, which the next pass frees.
+# The router gets a few iterations a pass: in runs 16 and 17 its count stopped falling after about
+# ten. A violation that it cannot clear usually needs a held neighbour moved, so the next pass
+# routes again the nets that the violations name, with every other routed net held, and frees the
+# held nets that the report names or that have a shape on the violation's layer within
+# ECO_FREE_MARGIN_UM of it (one Metal2 track). The thread count is pinned, because the router's
+# result depends on it.
 ECO_DRT_END_ITERATION = 20
-ECO_ROUTE_PASSES = 3
-export ECO_DRT_END_ITERATION ECO_ROUTE_PASSES
+ECO_ROUTE_PASSES = 4
+ECO_FREE_MARGIN_UM = 0.5
+ECO_ROUTE_THREADS = 4
+export ECO_DRT_END_ITERATION ECO_ROUTE_PASSES ECO_FREE_MARGIN_UM
 ECO_ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER \
-  ECO_DRT_END_ITERATION ECO_ROUTE_PASSES
+  ECO_DRT_END_ITERATION ECO_ROUTE_PASSES ECO_FREE_MARGIN_UM ECO_ROUTE_THREADS
 ECO_CLOCK_SLEW_NS = 0.150
 ECO_TIMING = $(foreach mode,func shift,$(foreach corner,slow fast typ,$(mode)_$(corner)))
 export ECO_CLOCK_SLEW_NS
@@ -557,7 +565,7 @@ $(1)/eco_routed.odb: $(1)/eco_route.hash
 	ECO_EDIT_ODB=$(1)/eco_edit.odb ECO_EDIT_DEF=$(1)/eco_edit.def ECO_TOUCHED=$(1)/eco_touched.txt \
 	  ECO_ROUTED_DEF=$(1)/eco_routed.def ECO_ROUTED_ODB=$$@ ECO_ROUTE_REPORT=$(1)/reports/eco_route \
 	  ECO_ROUTED_NETS=$(1)/eco_routed_nets.txt \
-	  ECO_LEFS="$(ECO_LEFS)" $(TIMED) openroad -python -no_splash -exit -threads $(NUM_CORES) flow/scripts/metal_route.py \
+	  ECO_LEFS="$(ECO_LEFS)" $(TIMED) openroad -python -no_splash -exit -threads $(ECO_ROUTE_THREADS) flow/scripts/metal_route.py \
 	  2>&1 | tee $(1)/logs/9_metal_route.log
 
 $(1)/final.odb: $(1)/eco_routed.odb
