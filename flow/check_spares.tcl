@@ -37,11 +37,14 @@ set recorded_pins [dict create]
 if {[info exists ::env(ECO_RECORD)]} {
   set record [open $::env(ECO_RECORD) r]
   while {[gets $record line] >= 0} {
-    switch -- [lindex $line 0] {
+    # The record holds the database's names, whose bus brackets are escaped, so a line is split at
+    # white space rather than read as a Tcl list, which would drop the backslashes.
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
       "#" - net {}
-      spare { dict set used [lindex $line 1] [lindex $line 4] }
+      spare { dict set used [lindex $words 1] [lindex $words 4] }
       pin {
-        lassign $line - inst pin net
+        lassign $words - inst pin net
         dict set recorded_pins $inst/$pin $net
       }
       default { error "unparsed line in $::env(ECO_RECORD): $line" }
