@@ -1,7 +1,7 @@
 Design review
 =============
 
-Rows R1 to R5, L1 to L5 and B1 to B4 came from concrete cases worked step by step through the statement of work and the plan before design work, with the plan's budgets recomputed. Each was shown with its failing case, and the plan was fixed before the specification was written. Rows N1 to N8 were found in the same way while the specification was written, by working its cycle-level rules and figures through concrete cases. Rows V1 to V8 were found later, by the testbench, its mutants and a blanking sweep of the model and the RTL. Rows N9 to N13 came from further cases worked through the plan, and each was run as a directed test or check on the design before it was changed. Rows S1 to S5 were found by working the spare-cell plan of release 1.1 through the flow scripts and the sign-off tool's documentation before the spares were built.
+Rows R1 to R5, L1 to L5 and B1 to B4 came from concrete cases worked step by step through the statement of work and the plan before design work, with the plan's budgets recomputed. Each was shown with its failing case, and the plan was fixed before the specification was written. Rows N1 to N8 were found in the same way while the specification was written, by working its cycle-level rules and figures through concrete cases. Rows V1 to V8 were found later, by the testbench, its mutants and a blanking sweep of the model and the RTL. Rows N9 to N13 came from further cases worked through the plan, and each was run as a directed test or check on the design before it was changed. Rows S1 to S5 were found by working the spare-cell plan of release 1.1 through the flow scripts and the sign-off tool's documentation before the spares were built. Rows E1 to E5 were found by working the request for release 1.2's metal-only change through the statement of work, the sign-off tool's documentation and the flow before the ECO stages were written. Rows E6 and E7 came from the ECO runs themselves.
 
 .. list-table::
    :header-rows: 1
@@ -175,8 +175,8 @@ Rows R1 to R5, L1 to L5 and B1 to B4 came from concrete cases worked step by ste
    * - V6
      - A core reset shorter than 60 ns can leave the bridge's core half without seeing a request drop, and an AHB transfer in progress then waits for ever.
      - low
-     - None. A reset shorter than the minimum is outside the specification, and the interface reference says what the ports then show.
-     - ``+test=resets`` (short_core_reset, which fails). A read whose request is up when a 10 ns pulse falls is held until a reset of the minimum length ends it with ERROR. A read that directly follows a write can raise its request after the pulse, and it is then served with OKAY and GAIN's reset value, which the interface reference does not allow for.
+     - Release 1.2 corrects the description, not the RTL. The core half serves a request only after it has seen the request line low. A read whose request was up before the core half saw the line low is never answered, and a reset of the minimum length ends it with ERROR. A read that directly follows a write raises its request only once the write's acknowledge has fallen, which can be after the pulse, and the core half then serves it as a new request from the register file as the reset left it (OKAY and GAIN's reset value). That is safe for the host: every access reaches the register file whole and at most once, never during the reset, and it sees the same values as after a reset of the minimum length. The interface reference (Resets at the ports) now gives both outcomes. In release 1.1 the test failed as a listed miss.
+     - ``+test=resets`` (short_core_reset) in the patched testbench, which asserts both outcomes and fails if no read is served after the pulse
    * - V7
      - Control mutant 105 (peak_search's candidate reset constant) survives every bench run.
      - low
@@ -185,8 +185,8 @@ Rows R1 to R5, L1 to L5 and B1 to B4 came from concrete cases worked step by ste
    * - V8
      - With one scan lane and FIT_CYCLES of 1,282, a frame that starts 1,283 cycles after the frame-end group of an accumulated frame is tagged with the old transform, LATE_COUNT does not count it and STATUS.STAGED stays set, so the step applies one frame later than the plan gives. At 1,282 and 1,284 cycles the block follows the plan.
      - medium
-     - Open. The RTL is frozen for release 1.1, and the test stays in as a listed miss (signoff/pending).
-     - ``+test=registers`` (fit_edges, which fails)
+     - Fixed in release 1.2 (eco/rtl.patch, register file), where both halves of the fault lay. The late decision sampled solver_active, which is low in the solver's done cycle, so a frame start sampled on the edge that ends that cycle was not counted late, although the front end loads its transform at that edge, before the result is staged. It now also counts the done cycle. FIT_CYCLES took the count in the done cycle, one edge before the edge that ends it, so the fit counter now starts at 2. With one lane FIT_CYCLES reads 1,284, a frame start at FIT_CYCLES cycles of blanking is counted late and one at FIT_CYCLES + 1 takes the step. In release 1.1 the test failed as a listed miss (signoff/pending).
+     - ``+test=registers`` (fit_edges and blanking_sweep) on the patched RTL, its synthesis and both ECO netlists
    * - S1
      - A spare flop made dont_touch with its inputs tied fails either way. With a tied clock the chain stitch stops, because the flop has no clock. Added after stitching, it is a scan flop on no chain, and a plain flop breaks full scan. A tied D also makes a flop look like a synchronizer's first stage, which must not end a chain.
      - high
@@ -212,3 +212,38 @@ Rows R1 to R5, L1 to L5 and B1 to B4 came from concrete cases worked step by ste
      - low
      - The integration notes give release 1.1's chain lengths, insertion delays and models.
      - doc/integration.rst, figures named by run
+   * - E1
+     - The flow's synthesis reads every RTL file and its stage hash covers them, so a fix made in place reruns synthesis and every later stage of both revisions. The base would then be a full-layer build of the new RTL, and the frozen check would still pass, since its start is that same rebuild.
+     - high
+     - rtl/, tb/, tests/ and the base scripts stay as they were at 9f9b3a6. make applies eco/*.patch to a copy under build/eco and resynthesizes the copy with the base's settings into build/carina_lrt_eco, and each revision has an ECO level and configuration that include its locked limits.
+     - ``make eco-synth``; the clean ``make signoff`` of run 17 reran no base stage after the patches (base compare below)
+   * - E2
+     - Nothing showed that a rebuilt base is run 16's. The frozen check compares the ECO with whatever the clean build placed, and the views (LEF, Liberty, pin and spare tables) leave out most cells and the fill.
+     - high
+     - eco/base/ holds a digest of every instance's name, master, place, orientation and status, fill included, for each revision (flow/base_record.tcl). make compares the rebuilt base with it before the ECO and stops on any difference. Release 1.1's views stay as files in views/.
+     - ``make base-check base-check-revb``, and ``make base-check-selftest``, which fails on a spare moved by one site
+   * - E3
+     - A rule that every frame start is applied or counted late at every blanking length contradicts the specification: a frame start before the scan ends is an overrun, one during a clearing pass is not counted, and a commit discards a solver result.
+     - medium
+     - The blanking sweep follows the specification's blanking table at each boundary (1 cycle, the scan end and the fit time, each with its neighbours), with and without a commit, and checks LATE_COUNT, OVERRUN_COUNT, STATUS and the transform in force. A train of frame starts through a clearing pass checks that they are neither tagged nor counted.
+     - ``+test=registers`` (blanking_sweep, clearing_train) in the patched testbench
+   * - E4
+     - The ECO's detailed route also moves neighbouring nets and clock trunks, and FIXED and dont_touch do not stop it. The base keeps only +0.098 ns of setup and +0.050 ns of hold, and sizing is not allowed, so a moved neighbour could fail with no fix left. Moving the 93 pins back to release 1.0's places would reroute a reordered north edge.
+     - high
+     - Every untouched net is held as special wiring in a scratch session read from the DEF, and only touched nets, and held nets that a pass's violations name or pass within 1 um of, are routed and copied back. The ECO stage times every mode at every corner, clock slew at typical included. Pins stay as run 16 placed them.
+     - sign-off frozen (nets_rerouted against eco_routed_nets.txt) and the ECO stage's timing reports (runs/r17_metal_eco.rst)
+   * - E5
+     - The full-layer fallback named only two items of the base respin list, so spare flops would stay free to lose FIRM again, and revision B's frozen table, pointed at its own build, would no longer hold it to revision A's netlist and chain order.
+     - medium
+     - The fallback takes every item of the respin list in the plan (Levels of a metal-only change) and brings back revision B's logic check against revision A's placement (row S2).
+     - not exercised: the metal-only change closed, so the fallback was not built
+   * - E6
+     - The first ECO connected the solver's done flag (a single-strength flop) and the fit request (a nand2_1) straight to spares up to 500 um away. On revision B the added wire slowed the solver clock gate's enable to -0.367 ns at slow and left the discard counter's path at +0.025 ns.
+     - high
+     - Each of the two signals reaches the register file through a spare buf_2 in the spare group nearest its driver, so the critical nets carry only one more buffer input.
+     - ECO stage timing of run 17 (func, slow)
+   * - E7
+     - Revision A's ECO route kept one Metal2 spacing violation after two passes, though the held net that the report named had been freed: the held wire beside it was not named.
+     - medium
+     - The route also frees held nets with a shape within 1 um of any violation (ECO_FREE_MARGIN_UM).
+     - ECO route summary of run 17 (reports/eco_route_summary.txt)

@@ -439,6 +439,19 @@ Both revisions carry 48 groups of spare cells for a later metal-only change (the
 
 The pins themselves moved in release 1.1. The flow places them after global placement, next to the logic that they reach, so the new placement reordered 93 of the 291 signal pins along their edges: 80 north pins by up to 187 um, 12 east pins by up to 10.5 um and one south pin by 2.4 um. Every pin keeps its edge, layer and window, and the west pins did not move. A chip floorplanned on release 1.0's pin table must take release 1.1's (views/carina_lrt/carina_lrt_pins.txt). views/carina_lrt/carina_lrt_spares.txt and views/carina_lrt_revb/carina_lrt_spares.txt give each spare's name, cell, group and lower-left position in um, from the final database.
 
+Release 1.2
+-----------
+
+Release 1.2 is a change in the metal and via layers of release 1.1's layout (run 16). Every cell, its place and the fill are those of release 1.1 on both revisions, and eco/base/ holds the record that the rebuilt base is compared with. The change uses spare cells and new wiring only. Its views are in views/carina_lrt_eco and views/carina_lrt_revb_eco, beside release 1.1's in views/carina_lrt and views/carina_lrt_revb.
+
+What changed for the chip since release 1.0:
+
+* Pins. 93 of the 291 signal pins moved along their edges between releases 1.0 and 1.1 (see Spare cells above). Release 1.2 keeps release 1.1's pins exactly, which sign-off's frozen check holds, and later releases keep them too. A chip floorplanned on release 1.0's pin table must take release 1.1's, which release 1.2's pin tables repeat.
+* Function. FIT_CYCLES reads two more than in release 1.0 and 1.1 (1,284 cycles with one lane on the testbench's fit_edges frame, against 1,282), and a frame start at FIT_CYCLES cycles of blanking is now counted late, so the step of a fit goes to the next frame exactly when the blanking exceeds FIT_CYCLES (review row V8). No register, port or other behaviour changed. The interface reference (Resets at the ports) now also says how a transfer that directly follows another is served after a core reset shorter than the minimum (review row V6), which the design did in release 1.0 as well.
+* Models. The Liberty models are written again from the changed layouts (views/carina_lrt_eco and views/carina_lrt_revb_eco). Compared table by table with release 1.1's, revision A's values moved by at most 2.6 ps (core_clk's maximum clock tree path at typical). On revision B hclk's maximum clock tree path grew by 0.235 ns at slow, 0.125 ns at typical and 0.064 ns at fast, and the setup and hold constraints of the AHB inputs that reach the seven repaired registers moved with their clock, by up to 0.19 ns at slow (ahb_wdata[29] hold, rise). The chip must time the AHB inputs with release 1.2's models. The comparison was made with a short script that is not part of the repository, on the committed views of run 17.
+* Revision B's hclk. The seven registers of revision B's far hclk leaf (the AHB and bridge flops near x = 450 to 500 um, y = 1,217 to 1,266 um in revision B's die coordinates) are now driven through two spare buf_8 repeaters, which takes their clock slew at the typical corner from 249 ps to 33 ps. Their insertion delay rose from 1.219 to 1.462 ns at slow, 0.783 to 0.909 ns at typical and 0.540 to 0.602 ns at fast (the ECO stage's timing reports, with sign-off's corner factors and without derates). Sign-off's spread of hclk's port registers around their mean at slow went from 0.115 ns to 0.325 ns, within its 0.6 ns. The insertion delays of the other registers are release 1.1's, apart from the small changes of the few clock nets that the ECO's route freed and rerouted (run 17's record lists them).
+* Scan. No spare flop is used, so the chains and their lengths are release 1.1's (see Scan above).
+
 Hand-off views
 --------------
 
