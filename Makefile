@@ -380,21 +380,23 @@ OWN_CHECKS = base-check base-check-revb base-check-selftest check-final-eco chec
 # The release is the metal-only change: both bases are rebuilt (make finds them current when their
 # inputs are unchanged) and checked against their records, both ECOs run, and the ECO levels are
 # signed off. Every check runs even when an earlier one fails, so that one run lists all misses.
-# The testbench run and the project's own checks go alongside the two recorded runs, which share
+# A failed own check is marked with its own line, because the self-tests print their expected
+# misses. The testbench run and the project's own checks go alongside the two recorded runs, which share
 # runs/signoff.csv and so run one after the other. The checks' own make starts without
 # DONT_USE_CELLS, because the platform appends to it and a doubled list changes every stage's hash,
 # which rebuilt revision A under the checks of run 13.
 signoff: eco-synth eco eco-revb handoff-eco handoff-eco-revb eco-timing eco-timing-revb
 	@mkdir -p build/signoff; status=0; \
 	( signoff run signoff/carina_lrt_eco.toml --only lock,design,bench,coverage,mutants -j 4 \
-	  --out build/signoff/test_eco > build/signoff/test_eco.log 2>&1 || echo "MISS signoff test"; \
-	  for check in $(OWN_CHECKS); do env -u DONT_USE_CELLS $(MAKE) --no-print-directory $$check || echo "MISS $$check"; done \
+	  --out build/signoff/test_eco > build/signoff/test_eco.log 2>&1 || echo "OWN CHECK FAILED: signoff test"; \
+	  for check in $(OWN_CHECKS); do env -u DONT_USE_CELLS $(MAKE) --no-print-directory $$check \
+	    || echo "OWN CHECK FAILED: $$check"; done \
 	  ) > build/signoff/own_checks.log 2>&1 & side=$$!; \
 	signoff run signoff/carina_lrt_eco.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/carina_lrt_eco || status=1; \
 	signoff run signoff/carina_lrt_revb_eco.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/carina_lrt_revb_eco \
 	  || status=1; \
-	wait $$side; tail -n 1 build/signoff/test_eco.log; grep '^MISS ' build/signoff/own_checks.log; \
-	! grep -q '^MISS ' build/signoff/own_checks.log || status=1; \
+	wait $$side; tail -n 1 build/signoff/test_eco.log; grep '^OWN CHECK FAILED: ' build/signoff/own_checks.log; \
+	! grep -q '^OWN CHECK FAILED: ' build/signoff/own_checks.log || status=1; \
 	exit $$status
 
 # hand-off views
