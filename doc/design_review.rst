@@ -215,8 +215,8 @@ Rows R1 to R5, L1 to L5 and B1 to B4 came from concrete cases worked step by ste
    * - E1
      - The flow's synthesis reads every RTL file and its stage hash covers them, so a fix made in place reruns synthesis and every later stage of both revisions. The base would then be a full-layer build of the new RTL, and the frozen check would still pass, since its start is that same rebuild.
      - high
-     - rtl/, tb/, tests/ and the base scripts stay as they were at 9f9b3a6. make applies eco/*.patch to a copy under build/eco and resynthesizes the copy with the base's settings into build/carina_lrt_eco, and each revision has an ECO level and configuration that include its locked limits.
-     - ``make eco-synth``; the clean ``make signoff`` of run 17 reran no base stage after the patches (base compare below)
+     - rtl/, tb/, tests/ and the base scripts stay as they were at 9f9b3a6. make applies the patches in eco/ to a copy under build/eco and resynthesizes the copy with the base's settings into build/carina_lrt_eco, and each revision has an ECO level and configuration that include its locked limits.
+     - ``make eco-synth``; the clean ``make signoff`` of run 17 reran no base stage after the patches, and ``make base-check base-check-revb`` matched the records
    * - E2
      - Nothing showed that a rebuilt base is run 16's. The frozen check compares the ECO with whatever the clean build placed, and the views (LEF, Liberty, pin and spare tables) leave out most cells and the fill.
      - high

@@ -217,6 +217,24 @@ uncertainty. Area is placed standard-cell area without the macros.
      - 0
      - 0 (router), 0 in the kit's main deck
      - 1,517,100
+   * - :doc:`r17_metal_eco`, carina_lrt_eco
+     - bases of 3884f2e, sign-off at 409d5e1, release at 81b2b82
+     - metal-only ECO, sign-off, release
+     - +0.099 (sign-off)
+     - 0
+     - +0.051
+     - 0
+     - 0 (router), 0 in the kit's main deck
+     - 1,513,030
+   * - :doc:`r17_metal_eco`, carina_lrt_revb_eco
+     - bases of 3884f2e, sign-off at 409d5e1, release at 81b2b82
+     - metal-only ECO, sign-off, release
+     - +0.107 (sign-off)
+     - 0
+     - +0.050
+     - 0
+     - 0 (router), 0 in the kit's main deck
+     - 1,517,110
 
 Hold in runs 2, 3, 4 and 6 is reported before the clock tree and before any
 hold repair, so its negative figures are expected at that stage. The DRC count is the

@@ -22,24 +22,42 @@ are runs/carina_lrt_final.png and runs/carina_lrt_revb_final.png.
 
 ## Status
 
-Release 1.2 (a metal-only change on run 16's base layers) is in progress and
-not given. The ECO stages exist (Makefile, flow/scripts/metal_*.tcl and
-metal_route.py, eco/), and eco/base/ holds run 16's instance records, which a
-clean rebuild of both bases from a fresh clone of 3884f2e matched exactly.
-Open: the RTL and testbench patches (eco/*.patch) are not written yet, so the
-ECO levels' bench fails and `make test` does not yet run it; revision A's ECO
-route ends with one router violation after two passes (revision B's routes
-clean, and its hclk repeaters take the seven far sinks from 249 to 33 ps of
-slew at typical); neither ECO level has been signed off.
+Release 1.2 is a metal-only change of release 1.1's layouts on the levels
+carina_lrt_eco and carina_lrt_revb_eco (runs/r17_metal_eco.rst). It fixes the
+fit-edge fault of the register file with spare cells on both revisions (review
+row V8) and repairs revision B's hclk slew with two spare buffers. Every cell,
+its place, the fill and the pins are release 1.1's: sign-off's frozen check and
+goals show no cell added, removed, resized or moved, and the rebuilt bases
+match run 16's instance records in eco/base/. The RTL and test changes are
+patches in eco/ that make applies to a copy.
 
-Release 1.1 adds spare cells to both revisions for a later metal-only change
-(the specification, Floorplan, Spare cells). It is not signed off: the spares
-are in place and checked, but two new bench tests fail on the frozen RTL and
-revision B misses the clock slew limit at seven sinks (Open). Run 16 rebuilt both levels from a
-fresh clone of commit 9f9b3a6 with an empty build folder, and `make signoff`
-at commit ad7409e (the same stage inputs, with the rebuilt views and spare
-tables committed) judged them. runs/r16_spares.rst gives the trials, stage
-times and figures, and runs/signoff.csv comes from that run.
+Release 1.2 is given at commit 81b2b82. Run 17's build folder was started
+empty in a fresh clone of 3884f2e, which built both bases and matched run 16's
+records exactly; `make signoff` at 409d5e1 on that build rebuilt no base stage,
+ran both ECOs and gave SIGNOFF PASS on both ECO levels (31 checks each), with
+every own check passing. `signoff run --release` at 81b2b82 on the same build
+gave SIGNOFF PASS on both (32 checks each). That make exited 2 only because its
+summary counted the self-tests' planted faults as misses, which 81b2b82 fixes
+in the Makefile; runs/r17_metal_eco.rst gives the details. The figures below
+and runs/signoff.csv come from that run.
+
+- carina_lrt_eco: setup +0.099 ns (slow), hold +0.051 ns (fast), clock slew
+  85.8 ps at typical, 22 nets rerouted, no cell added, removed, resized or moved.
+- carina_lrt_revb_eco: setup +0.107 ns, hold +0.050 ns, clock slew 131.7 ps
+  (249.1 ps in release 1.1), 30 nets rerouted, no cell added, removed, resized
+  or moved.
+
+Release 1.1 added spare cells to both revisions for a later metal-only change
+(the specification, Floorplan, Spare cells). It was not given, for four
+reasons, each of which release 1.2 takes up: two new bench tests failed on the
+frozen RTL (the fit edge, and the short-reset description), revision B missed
+the clock slew limit at seven hclk sinks, one spare flop of revision B had lost
+its FIRM status, and 93 pins had moved from release 1.0's positions. Run 16
+rebuilt both levels from a fresh clone of commit 9f9b3a6 with an empty build
+folder, and `make signoff` at commit ad7409e judged them (runs/r16_spares.rst).
+Run 16's layouts are release 1.2's bases, and its views stay committed in
+views/carina_lrt and views/carina_lrt_revb. The base levels carina_lrt and
+carina_lrt_revb keep their open rows in signoff/pending, as run 16 left them:
 
 - Revision A: SIGNOFF OPEN (26 checks passed), setup +0.099 ns (slow), hold
   +0.053 ns (fast). Every layout, timing, power, DRC and LVS check passes. The
@@ -51,7 +69,7 @@ times and figures, and runs/signoff.csv comes from that run.
   revision A. The frozen check against revision A's placed database passes
   with the spares.
 - The project's own checks in the same `make signoff` pass except
-  check-final-revb, where one spare flop lost its FIRM status (Open): scan
+  check-final-revb, where one spare flop lost its FIRM status (restored in release 1.2): scan
   shift through all nine chains of both final netlists, check-final and the
   spare check on revision A, the four-state reset simulation, the reset-domain
   check, the fit time, check-liberty on both levels at three corners (within
@@ -65,11 +83,15 @@ times and figures, and runs/signoff.csv comes from that run.
 Release 1.0 is commit 74ac324, signed off on both levels from run 15
 (runs/r15_clean_signoff.rst). It has no spare cells.
 
-`make ci` runs the sources' sign-off and the placement side by side on seven
-threads each, then the placed-design checks (now with check-spares and its
-self-test) and the early sign-off of both levels. A local `.ci/run` on a fresh
+`make ci` runs the sources' sign-off (now also lock, design and bench of the
+ECO level on the patched copy) and the placement side by side on seven
+threads each, then the placed-design checks and the early sign-off of both
+levels. A local `.ci/run` on a fresh
 clone of 7370a21 with an empty HOME passed in 1,279 s on an otherwise idle
 machine (1,022 s before the spares, on 43a09c3). Placement is the longest step.
+The ECO level's bench (about four minutes) joined `make test` at 7795821, and
+`.ci/run` has not been run locally since; the continuous integration of each
+landing runs it.
 
 ## RTL freeze
 
@@ -80,6 +102,8 @@ test, and are listed here with it.
 | commit | change | reason |
 |---|---|---|
 | e4b060c, e4ad2f8 | the solver's accumulator magnitude is the accumulator XOR a six-level prefix OR of the bits below, with the levels kept as wires; the function is unchanged (yosys sat proves it equal to the old `-acc` form) | run 9's sign-off of revision B: setup -0.595 ns on u_solver.acc to numerator_magnitude, a 45-gate ripple for the negation |
+| eco/rtl.patch (release 1.2, applied by make to a copy; rtl/ stays as at 9f9b3a6) | register file: late_cond_q also counts the solver's done cycle (`acc_allow & (solver_active \| solver_done)`) | the bench's registers run (fit_edges): a frame start at FIT_CYCLES + 1 cycles of blanking kept the old transform and was not counted late (review row V8) |
+| eco/rtl.patch (release 1.2) | register file: the fit counter starts at 2 on a fit request, so that FIT_CYCLES counts to the edge that ends the done cycle | the same run: FIT_CYCLES read 1,282 against a staging edge at 1,283 (review row V8) |
 
 Synthesis also keeps each site bank's own write-request registers
 (flow/scripts/synth_keep.tcl), which flat synthesis had merged into bank 1's,
@@ -88,39 +112,69 @@ That is a synthesis setting, not an RTL change.
 
 ## Targets
 
-Figures come from run 16 and its sign-off (build of commit 9f9b3a6, `make signoff`
-at ad7409e), unless a row names another source. Release 1.0's figures (run 15)
-are in runs/r15_clean_signoff.rst.
+Figures come from run 17, release 1.2's clean `make signoff` on the levels
+carina_lrt_eco and carina_lrt_revb_eco (runs/r17_metal_eco.rst), unless a row
+names another source. Release 1.0's figures (run 15, 74ac324) are given in
+parentheses; runs/r15_clean_signoff.rst and runs/r16_spares.rst hold the rest.
 
 | target | specification | revision A | revision B | source |
 |---|---|---|---|---|
-| core clock | 120 MHz at slow, 1.08 V, 125 C, 5% OCV, 250 ps setup uncertainty | +0.099 ns (+0.131 in 1.0) | +0.098 ns (+0.105 in 1.0) | sign-off slack |
-| hold | slow and fast, 50 ps uncertainty | +0.053 ns (fast) | +0.050 ns (fast) | sign-off slack |
+| core clock | 120 MHz at slow, 1.08 V, 125 C, 5% OCV, 250 ps setup uncertainty | +0.099 ns (+0.131) | +0.107 ns (+0.105) | sign-off slack |
+| hold | slow and fast, 50 ps uncertainty | +0.051 ns at fast (+0.036) | +0.050 ns at fast (+0.045) | sign-off slack |
+| clock slew | 150 ps at typical | 85.8 ps | 131.7 ps (249.1 in release 1.1) | sign-off clocks |
 | fabric clock and scan shift | 50 MHz, asynchronous; shift at 25 MHz | met | met | sign-off slack, both modes |
-| port budgets | pixel in 3.3 ns, tag out 3.3 ns, AHB 10 ns | met | met | sign-off sdc and slack |
-| modes | functional and scan shift, full scan, clock gating | 9 chains, every flop scanned, spare flops included | same chains | `make scan-sim-final scan-sim-final-revb` |
+| port budgets | pixel in 3.3 ns, tag out 3.3 ns, AHB 10 ns | met; hclk port registers within 0.028 ns of their mean at slow (limit 0.6) | met; within 0.325 ns (0.115 in release 1.1) | sign-off sdc, slack and clocks |
+| modes | functional and scan shift, full scan, clock gating | 9 chains, every flop scanned, lengths unchanged since release 1.1 | same chains | `make scan-sim-final-eco scan-sim-final-eco-revb` |
 | pixel to tag latency | fixed, at most 5 core cycles | 5 | 5 | bench |
 | tagged pixels per cycle | 4 | 4.0 | 4.0 | bench, workload run |
-| fit time, SCAN_LANES = 1 | about 1,400 cycles, at most 1,340 in the plan | 1,283 cycles | same netlist | `make fit-time` |
+| fit time, SCAN_LANES = 1 | about 1,400 cycles, at most 1,340 in the plan | 1,284 cycles (FIT_CYCLES read 1,282 in 1.0) | same netlist | `make fit-time-eco` |
 | FFT time per tile | about 11,000 cycles | 10,797 | same netlist | bench |
-| size | about 31,000 cells (62,000 locked) | 73,874 logic cells, 148,049 with buffers and ties (synthesized) | same netlist | sign-off size |
-| spare cells | about 1% of the logic cells, spread over the control logic | 48 groups, 784 logic cells (1.1%), 96 diodes, 256 ties, 14,167 um2; within 272 um of every row point | same list, within 260 um | `make check-final check-final-revb`, views/*/carina_lrt_spares.txt |
+| size | about 31,000 cells (62,000 locked) | 73,943 logic cells, 148,063 with buffers and ties (the patched RTL's synthesis) | same netlist | sign-off size |
+| spare cells | about 1% of the logic cells, spread over the control logic | 48 groups, 784 logic cells; 8 used by release 1.2 | same list; 10 used | views/*_eco/carina_lrt_spares.txt, `make check-final-eco check-final-eco-revb` |
+| cells, places, fill and pins | kept by a metal-only change | 0 cells added, removed, resized or moved; 22 nets rerouted | 0; 30 nets rerouted | sign-off frozen and goals |
 | outline | about 2:1, 46% utilization; die 4.10 to 4.26 mm2 | 2,878.08 x 1,451.52 um, 4.178 mm2 | 2,878.08 x 1,307.88 um, 3.764 mm2 (3.66 to 3.85) | sign-off goals |
-| utilization (standard cells in the free core) | 46% (A), about 55% (B) | 46.7% (46.1% in 1.0) | 53.6% (53.5% in 1.0) | `make check-final check-final-revb` |
-| pins | west and east in the northern four fifths, AHB and irq north, scan south; B keeps A's positions | in their windows; 93 pins moved along their edges since 1.0 | north, west and east pins at A's distances, south pins on the new edge | `make check-final-revb`, pin tables in views/ |
+| utilization (standard cells in the free core) | 46% (A), about 55% (B) | 46.7% (46.1%) | 53.6% (53.5%) | `make check-final-eco check-final-eco-revb` |
+| pins | west and east in the northern four fifths, AHB and irq north, scan south; B keeps A's positions | in their windows; 93 pins moved along their edges from 1.0 to 1.1, none since | north, west and east pins at A's distances, south pins on the new edge | sign-off frozen, `make check-final-eco-revb`, pin tables in views/ |
 | layers | signals Metal1 to Metal5; grid on Metal5 and TopMetal1; TopMetal2 free | signals Metal2 to Metal5; grid Metal1, Metal4, Metal5, TopMetal1 | same | sign-off routing, check-final (Metal4 straps are a departure, see Open) |
-| static IR drop | 3% per rail | 0.070% (VSS), 0.067% (VDD) | 0.081% (VSS), 0.076% (VDD) | sign-off ir |
-| power on the workload | reported | 70.11 mW at typical (70.29 in 1.0) | 71.32 mW at typical | sign-off power |
-| standard-cell area | reported | 1,513,000 um2 (1,493,170 in 1.0) | 1,517,100 um2 (1,513,900 in 1.0) | sign-off figures |
+| static IR drop | 3% per rail | 0.070% (0.120%) | 0.081% (0.074%) | sign-off ir |
+| power on the workload | reported | 70.11 mW at typical (70.29) | 71.33 mW at typical (70.29) | sign-off power |
+| standard-cell area | reported | 1,513,030 um2 (1,493,170) | 1,517,110 um2 (1,513,900) | sign-off figures |
 | electrical | Liberty's slew, capacitance and fanout | met | met | sign-off electrical |
 | DRC and LVS | kit's deck, no waiver | clean | clean | sign-off drc, lvs (extra rules not run) |
-| bench | every run passes | 10 of 12 runs pass; registers and resets fail (Open) | same bench | sign-off bench |
-| line and branch coverage | 90% | not judged, since two runs fail (99.5% and 99.1% in 1.0) | same bench | sign-off coverage |
-| mutants | 85% of 30, 70% of 20 in control | not drawn, since two runs fail (30 of 30 and 19 of 20 in 1.0) | same | sign-off mutants; 105 proved |
+| bench | every run passes | 16 of 16 runs, on the patched RTL, its synthesis and both ECO netlists | same bench | sign-off bench and gatesim |
+| line and branch coverage | 90% | 99.47% and 99.09% (99.5% and 99.1%) | same bench | sign-off coverage |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 19 of 20 (the same) | same | sign-off mutants; 105 proved |
 
 ## What is closed and what is open
 
 Closed:
+- Release 1.2's metal-only change (runs/r17_metal_eco.rst, plan: Levels of a
+  metal-only change, review rows E1 to E7). eco/rtl.patch and eco/tb.patch are
+  applied to a copy under build/eco by `make eco-sources`, which `make
+  eco-synth` synthesizes with the base's settings. eco/logic.tcl and
+  eco/hclk_revb.tcl edit each base's final database with the nearest free
+  spares (flow/scripts/metal_eco.tcl, which sets every spare FIRM again and
+  records the spares, pins and nets), flow/scripts/metal_route.py routes only
+  the touched nets with every other net held as special wiring, and
+  flow/scripts/metal_timing.tcl times both modes at three corners, clock slew
+  at typical included. `make base-check base-check-revb` compares each rebuilt
+  base with eco/base/ before the edits, and fails on one spare moved by one
+  site (`make base-check-selftest`).
+- Fit edge (review row V8): the late decision counts the solver's done cycle
+  and FIT_CYCLES counts to the staging edge. The registers run's fit_edges and
+  a blanking sweep across each boundary of the specification's blanking table,
+  with and without a commit, and a train of frame starts through a clearing
+  pass, pass on the patched RTL, its synthesis and both ECO netlists.
+- Short core reset (review row V6): the interface reference (Resets at the
+  ports) now gives both outcomes, and the resets run asserts them.
+- Revision B's hclk slew: 131.7 ps at typical, from 249.1 ps, through two spare
+  buf_8 cells. Hold at fast stays +0.050 ns.
+- Spare flop spare_regs2_1 of revision B is FIRM again, and check-final-eco-revb
+  passes. check_spares checks each used spare against the ECO record, and its
+  self-test also fails on a used spare that the record does not list.
+- Pins are held from release 1.1 on (sign-off frozen pins and pin_order), and
+  doc/integration.rst gives the move from 1.0 to 1.1 and what release 1.2
+  changes for the chip.
 - Spare cells on both revisions (release 1.1). The placement step inserts 48
   groups after global placement and before stitching, from one list of names,
   cells and clocks for both revisions (flow/scripts/spares.tcl). The plan is in
@@ -131,7 +185,7 @@ Closed:
   supplies, and a 300 um reach for every kind), and its self-test fails on a
   moved, an untied and a missing spare. It caught two faults of the first
   placements (no supplies on the dont_touch spares, and tie cells named like
-  their nets), and one miss on run 16 (Open).
+  their nets), and one miss on run 16, which release 1.2 mends.
 - Sign-off's equiv, rtl, structure, crossings, frozen (revision B) and the
   scan shift through all nine chains pass with the spare flops in the chains.
 - Specification (doc/plan.rst, doc/interface.rst, doc/integration.rst) and the
@@ -140,8 +194,9 @@ Closed:
 - Reference model, case generator and the self-checking testbench with twelve
   runs. The registers run now ends with frame starts at exactly FIT_CYCLES,
   FIT_CYCLES + 1 and FIT_CYCLES + 2 cycles of blanking (tests/cases/fit_edges.hex),
-  and the resets run with 10 ns core resets during AHB reads. Both find misses
-  on the RTL (Open).
+  and the resets run with 10 ns core resets during AHB reads. Both found misses
+  on release 1.1's RTL, which release 1.2 fixes (fit edge) and describes
+  (short reset).
 - The power grid now has core-wide Metal5 straps (runs/r12_core_metal5_grid.rst).
   At global route they cost 3.2% of Metal5's resource with no overflow. IR drop
   rose from 0.057% (run 10) to 0.074% on revision A.
@@ -195,41 +250,25 @@ Closed:
 - .gitignore covers build/, as a link or a folder.
 
 Open:
-- Release 1.1 is not signed off. Revision A gives SIGNOFF OPEN and revision B
-  SIGNOFF FAIL. On both, the bench's registers and resets runs fail on the
-  frozen RTL, and coverage, mutants and the gate-level runs are judged only
-  when every run passes (signoff/pending). `signoff run --release` therefore
-  fails on both levels.
-- Revision B's hclk tree: seven sinks (AHB and bridge flops near x = 450 to
-  500 um, y = 1,217 to 1,266 um) hang on a leaf buf_16 that the tree builder
-  placed about 800 um away, at (1,267, 1,028) um, so their clock slew is 249 ps
-  at the typical corner against sign-off's 150 ps. Revision A's tree has no
-  such leaf. No flow step checks clock slew against 150 ps, and the fix (a
-  clock slew limit for the tree's repair, or an ECO buffer beside those sinks)
-  was not run.
-- Frame start at exactly FIT_CYCLES + 1 cycles of blanking (1,283 cycles with
-  one scan lane, FIT_CYCLES 1,282): the frame keeps the old transform, LATE_COUNT
-  does not count it and STATUS.STAGED stays set, so the step applies one frame
-  later than the plan gives. At FIT_CYCLES and FIT_CYCLES + 2 the block follows
-  the plan. The testbench measures 1,283 cycles from the frame-end edge to the
-  staging edge, one more than the register, so the counter or the staging edge
-  is off by one cycle against the plan. The RTL is frozen for this release, and
-  the test stays in as a listed miss (review row V8).
-- A 10 ns core reset 3 ns into the data phase of a read that directly follows a
-  write ends the read on hclk edge 5 with OKAY and GAIN's reset value, where the
-  interface reference says that ahb_readyout stays low until a reset of the
-  minimum length ends it with ERROR. The write's acknowledge was still
-  crossing, so the read's request rose after the pulse. Reads on an idle bus
-  are held and ended with ERROR as stated. Such a reset is below the
-  specification's minimum (review row V6).
-- Spare flop spare_regs2_1 on revision B lost its FIRM status at global route,
-  with its cell, position and connections unchanged, so check-final-revb fails
-  (signoff/pending). Spare flops are left free of dont_touch for the tree
-  builder, and a repair step reset the status. Making them dont_touch once the
-  tree is built, or restoring FIRM after each repair, is not yet done.
-- 93 of 291 pins moved along their edges from release 1.0 (80 north by up to
-  187 um), because the flow places pins after global placement. Holding them
-  to a committed pin table is not yet done.
+- The base levels carina_lrt and carina_lrt_revb (release 1.1, run 16) keep
+  their open rows in signoff/pending, because their RTL and testbench stay as
+  they were at 9f9b3a6. They are not released, and release 1.2 is judged on
+  the ECO levels.
+- The base respin list of the plan (Levels of a metal-only change) is not yet
+  built: pins placed from a committed table, the tree's repair held to 150 ps
+  at typical, spare flops kept FIRM through every repair, and the fixes of
+  release 1.2 taken into the RTL with revision B's frozen logic check against
+  revision A's placement.
+- The patched RTL's synthesis keeps two fit_scan flip-flops that the base's
+  synthesis merged with equal ones (148,063 cells against 148,049). Sign-off's
+  equiv proves each ECO netlist equal to it, so the ECO netlists have two
+  fewer flip-flops than files.synth.
+- A frame start on the edge that ends a clearing pass arms the front end but
+  takes its accumulate permission from the cycle before, so the frame is
+  tagged but not accumulated. The specification leaves this case open, and no
+  test asserts it (the clearing train keeps TRACK off for that reason).
+- The ECO route's pin access covers every instance in each pass (about six
+  minutes), so a pass takes 7 to 12 minutes however few nets it routes.
 - The grid departs from the specification's layers (Metal5 and TopMetal1).
   The core grid reaches its Metal5 straps through Metal4 straps under the
   TopMetal1 straps, because Metal1 and Metal5 both run horizontally and pdngen
@@ -257,13 +296,18 @@ $PYTHON_EXE, and the IHP SG13G2 PDK in $PDK_ROOT.
 
 | command | what it does |
 |---|---|
-| `make test` | sign-off checks of the sources: lock, design, bench, coverage and mutants |
+| `make test` | sign-off checks of the sources: lock, design, bench, coverage and mutants of the base level, and lock, design and bench of the ECO levels on the patched copy |
 | `make ci` | `make test`, placement, the placed-design checks, the simulations, the reset-domain and fit-time checks with their self-tests, and `signoff run --early` on both levels; continuous integration runs this |
 | `make placed` | synthesis, scan, floorplan, power grid and placement into build/carina_lrt |
 | `make cts grt route final gds` | clock tree, global route, detailed route with fill and antenna repair, ECO and GDS of revision A |
 | `make gds-revb` | the same for revision B, from revision A's netlist and pin positions |
 | `make handoff handoff-revb` | the hand-off views of each level in build/, and `make views` copies LEF, Liberty, pin table and spare table into views/ |
-| `make signoff` | both levels to GDS and their views, `signoff run --record` on each, the testbench run and every check of the project's own; run 16 took 5,822 s to build both levels and their views from an empty build folder on 15 cores, and 2,036 s for the sign-off runs and checks |
+| `make signoff` | release 1.2: both bases to GDS (rebuilt only where a stage input changed) and compared with eco/base/, the patched copy synthesized, both ECOs with their timing and views, `signoff run --record` on carina_lrt_eco and carina_lrt_revb_eco, the ECO level's testbench run and every check of the project's own; see runs/r17_metal_eco.rst for its times |
+| `make eco-sources eco-synth` | the copy of rtl/, tb/ and tests/cases/ with `eco/*.patch` applied (build/eco), and its synthesis into build/carina_lrt_eco |
+| `make eco eco-revb eco-timing eco-timing-revb` | each revision's metal-only ECO on its base's final database to GDS, and its timing in both modes at three corners |
+| `make base-check base-check-revb base-check-selftest` | each rebuilt base against its record in eco/base/, and the self-test on a moved spare |
+| `make handoff-eco handoff-eco-revb views-eco` | the ECO levels' hand-off views, and their copy into views/carina_lrt_eco and views/carina_lrt_revb_eco |
+| `make check-final-eco check-final-eco-revb scan-sim-final-eco scan-sim-final-eco-revb check-liberty-eco check-liberty-eco-revb` | the finished-layout, spare, scan-shift and Liberty checks on the ECO levels |
 | `make check-final check-final-revb` | utilization, outline, macros, keep-outs and pin windows of the finished layouts, revision B's pins against revision A's, and every spare cell against its insertion record (flow/check_spares.tcl) |
 | `make check-spares check-spares-selftest` | the spare-cell check on the placed database, and its self-test on a copy with a moved, an untied and a missing spare |
 | `make scan-sim-final scan-sim-final-revb` | scan shift through every chain of each finished netlist |
