@@ -32,13 +32,15 @@ match run 16's instance records in eco/base/. The RTL and test changes are
 patches in eco/ that make applies to a copy.
 
 Release 1.2 is given at commit 81b2b82. Run 17's build folder was started
-empty in a fresh clone of 3884f2e, which built both bases and matched run 16's
+empty in a fresh clone of 3884f2e (10:52 to 12:26 the same day, before the
+ECO scripts were finished), which built both bases and matched run 16's
 records exactly; `make signoff` at 409d5e1 on that build rebuilt no base stage,
 ran both ECOs and gave SIGNOFF PASS on both ECO levels (31 checks each), with
 every own check passing. `signoff run --release` at 81b2b82 on the same build
 gave SIGNOFF PASS on both (32 checks each). That make exited 2 only because its
 summary counted the self-tests' planted faults as misses, which 81b2b82 fixes
-in the Makefile; runs/r17_metal_eco.rst gives the details. The figures below
+in the Makefile; `make signoff` was not run again after that fix.
+runs/r17_metal_eco.rst gives the details. The figures below
 and runs/signoff.csv come from that run.
 
 - carina_lrt_eco: setup +0.099 ns (slow), hold +0.051 ns (fast), clock slew
@@ -89,9 +91,9 @@ threads each, then the placed-design checks and the early sign-off of both
 levels. A local `.ci/run` on a fresh
 clone of 7370a21 with an empty HOME passed in 1,279 s on an otherwise idle
 machine (1,022 s before the spares, on 43a09c3). Placement is the longest step.
-The ECO level's bench (about four minutes) joined `make test` at 7795821, and
-`.ci/run` has not been run locally since; the continuous integration of each
-landing runs it.
+The ECO level's lock, design and bench joined `make test` at 7795821. A local
+`.ci/run` on a fresh clone of ba3e0a6 with an empty HOME then passed in about
+1,620 s (19:51 to 20:18, with no other run on the machine).
 
 ## RTL freeze
 
