@@ -1,7 +1,7 @@
 Design review
 =============
 
-Rows R1 to R5, L1 to L5 and B1 to B4 came from concrete cases worked step by step through the statement of work and the plan before design work, with the plan's budgets recomputed. Each was shown with its failing case, and the plan was fixed before the specification was written. Rows N1 to N8 were found in the same way while the specification was written, by working its cycle-level rules and figures through concrete cases. Rows V1 to V8 were found later, by the testbench, its mutants and a blanking sweep of the model and the RTL. Rows N9 to N13 came from further cases worked through the plan, and each was run as a directed test or check on the design before it was changed. Rows S1 to S5 were found by working the spare-cell plan of release 1.1 through the flow scripts and the sign-off tool's documentation before the spares were built. Rows E1 to E5 were found by working the request for release 1.2's metal-only change through the statement of work, the sign-off tool's documentation and the flow before the ECO stages were written. Rows E6 and E7 came from the ECO runs themselves.
+Rows R1 to R5, L1 to L5 and B1 to B4 came from concrete cases worked step by step through the statement of work and the plan before design work, with the plan's budgets recomputed. Each was shown with its failing case, and the plan was fixed before the specification was written. Rows N1 to N8 were found in the same way while the specification was written, by working its cycle-level rules and figures through concrete cases. Rows V1 to V8 were found later, by the testbench, its mutants and a blanking sweep of the model and the RTL. Row V9 is the case that release 1.2 left open, tested first from the interface reference in release 1.3. Rows N9 to N13 came from further cases worked through the plan, and each was run as a directed test or check on the design before it was changed. Rows S1 to S5 were found by working the spare-cell plan of release 1.1 through the flow scripts and the sign-off tool's documentation before the spares were built. Rows E1 to E5 were found by working the request for release 1.2's metal-only change through the statement of work, the sign-off tool's documentation and the flow before the ECO stages were written. Rows E6 and E7 came from the ECO runs themselves.
 
 .. list-table::
    :header-rows: 1
@@ -187,6 +187,11 @@ Rows R1 to R5, L1 to L5 and B1 to B4 came from concrete cases worked step by ste
      - medium
      - Fixed in release 1.2 (eco/rtl.patch, register file), where both halves of the fault lay. The late decision sampled solver_active, which is low in the solver's done cycle, so a frame start sampled on the edge that ends that cycle was not counted late, although the front end loads its transform at that edge, before the result is staged. It now also counts the done cycle. FIT_CYCLES took the count in the done cycle, one edge before the edge that ends it, so the fit counter now starts at 2. With one lane FIT_CYCLES reads 1,284, a frame start at FIT_CYCLES cycles of blanking is counted late and one at FIT_CYCLES + 1 takes the step. In release 1.1 the test failed as a listed miss (signoff/pending).
      - ``+test=registers`` (fit_edges and blanking_sweep) on the patched RTL, its synthesis and both ECO netlists
+   * - V9
+     - A frame start sampled on the edge that ends a clearing pass arms the front end, which reads the enable in its own cycle, but its accumulate permission comes from the edge before, when the pass still ran. With TRACK on, that frame is therefore tagged but not accumulated, and no count shows it. The specification left the case open, and release 1.2 listed it.
+     - low
+     - Release 1.3 gives arming and accumulation one rule: a frame start arms the front end only if the front end was enabled at the edge before it as well, the edge at which the accumulate permission and the next transform are sampled. The frame start on the edge that ends the pass is then treated as one during the pass (not armed, not tagged, not counted), and the next one arms and, with TRACK on, is accumulated. This rule was chosen over accumulating the edge frame because it keeps every frame-start decision on one registered state, as the staging of the next transform already does, and needs no new path from the sequencer to the front end. The clearing train with TRACK on, written from the interface reference first, failed on release 1.2's RTL (OVERRUN_COUNT 0x6e against 0x6f: the first tagged frame was not accumulated), which is the reason for the RTL change (pixel_frontend).
+     - ``+test=registers`` (clearing_train with TRACK off, and with TRACK on at the end of blanking_sweep) on the RTL, its synthesis and both final netlists
    * - S1
      - A spare flop made dont_touch with its inputs tied fails either way. With a tied clock the chain stitch stops, because the flop has no clock. Added after stitching, it is a scan flop on no chain, and a plain flop breaks full scan. A tied D also makes a flop look like a synchronizer's first stage, which must not end a chain.
      - high

@@ -199,7 +199,7 @@ A group is one cycle with pix_valid = 1. The markers are read only in such a cyc
 
 A group sampled at edge n appears on the tag ports after edge n+4 and is sampled downstream at edge n+5. The latency is five cycles for all groups. tag_data and the three tag markers repeat the input of that group. tag_site and tag_window give each lane's site and window flag.
 
-tag_valid is 1 only for groups of a frame that armed the front end, from its frame-start group to its frame-end group. The front end arms at a frame start when it is enabled, which it is once the clearing pass after reset or memory test has ended and while CTRL.MEMTEST is 0. Groups outside such a frame leave nothing on the tag ports and are not accumulated. When tag_valid is 0, tag_window and the tag markers are 0, and tag_data and tag_site are undefined.
+tag_valid is 1 only for groups of a frame that armed the front end, from its frame-start group to its frame-end group. The front end arms at a frame start when it is enabled, which it is once the clearing pass after reset or memory test has ended and while CTRL.MEMTEST is 0. A frame start arms it only if the front end was already enabled at the edge before, the edge at which the accumulate permission is sampled, so that a frame start on the edge that ends a clearing pass is treated as one during the pass. Groups outside such a frame leave nothing on the tag ports and are not accumulated. When tag_valid is 0, tag_window and the tag markers are 0, and tag_data and tag_site are undefined.
 
 AHB-Lite slave
 --------------
@@ -594,6 +594,8 @@ Collisions and ordering
      - no further effect, one commit stays pending
    * - frame start during a clearing pass
      - not armed, not tagged, not counted
+   * - frame start on the edge that ends a clearing pass
+     - as during the pass, with TRACK on or off: not armed, not tagged, not counted. The next frame start arms the front end and, with TRACK on, is accumulated
    * - frame start after the frame-end group of an accumulated frame, until its scan ends
      - tagged, not accumulated, OVERRUN_COUNT counts it
    * - frame start while only the solver runs

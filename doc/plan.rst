@@ -136,7 +136,7 @@ Each lane rounds its coordinates to a site. With ``ur = u + 2^19`` (half a site)
 
 A group sampled into S1 at edge n leaves on the tag ports after edge n+4 and is sampled downstream at edge n+5. The latency is five cycles and does not vary. No stage holds more than one 32-bit add and a compare.
 
-The front end tags only frames that it is armed for. When a valid frame-start group is sampled into S1 while the register file enables the front end, the front end loads the next transform (see Staging) and arms. That group and the rest of the frame use the new transform. Groups that arrive while the front end is not armed, or between a frame-end group and the next frame-start group, produce no tag and no accumulation. Disabling the front end disarms it at once. At the frame start the front end also latches the accumulate permission into the frame's accumulate flag.
+The front end tags only frames that it is armed for. When a valid frame-start group is sampled into S1 while the register file enables the front end, and it also enabled the front end at the edge before, the front end loads the next transform (see Staging) and arms. The accumulate permission is sampled at that earlier edge too, so arming and accumulation follow one rule, and a frame start on the edge that ends a clearing pass is treated as one during the pass. That group and the rest of the frame use the new transform. Groups that arrive while the front end is not armed, or between a frame-end group and the next frame-start group, produce no tag and no accumulation. Disabling the front end disarms it at once. At the frame start the front end also latches the accumulate permission into the frame's accumulate flag.
 
 Accumulation
 ~~~~~~~~~~~~

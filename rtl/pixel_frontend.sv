@@ -36,6 +36,7 @@ module pixel_frontend (
 
   logic [191:0] next_xf;
   logic         next_acc;
+  logic         next_enable;
   logic [31:0]  next_a_x3;
   logic [31:0]  next_c_x3;
   logic [31:0]  next_a;
@@ -82,8 +83,11 @@ module pixel_frontend (
   end
 
   // frame tracking
-  assign new_frame = s1_valid & s1_frame_start & front_enable;
-  assign group_armed = s1_valid & front_enable & (s1_frame_start | (armed & in_frame));
+  // A frame start arms the front end only if the front end was also enabled on the edge before it,
+  // the edge at which next_acc is sampled, so that arming and the accumulate decision follow one
+  // rule: a frame start on the edge that ends a clearing pass is neither armed nor accumulated.
+  assign new_frame = s1_valid & s1_frame_start & front_enable & next_enable;
+  assign group_armed = s1_valid & front_enable & ((s1_frame_start & next_enable) | (armed & in_frame));
 
   assign frame_start_evt = new_frame;
   assign frame_end_evt = group_armed & s1_frame_end;
@@ -113,11 +117,13 @@ module pixel_frontend (
     if (!rst_n) begin
       next_xf <= '0;
       next_acc <= 1'b0;
+      next_enable <= 1'b0;
       next_a_x3 <= '0;
       next_c_x3 <= '0;
     end else begin
       next_xf <= xf_next;
       next_acc <= acc_allow;
+      next_enable <= front_enable;
       next_a_x3 <= xf_next[31:0] + (xf_next[31:0] << 1);
       next_c_x3 <= xf_next[95:64] + (xf_next[95:64] << 1);
     end
