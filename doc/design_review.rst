@@ -1,7 +1,7 @@
 Design review
 =============
 
-Rows R1 to R5, L1 to L5 and B1 to B4 came from concrete cases worked step by step through the statement of work and the plan before design work, with the plan's budgets recomputed. Each was shown with its failing case, and the plan was fixed before the specification was written. Rows N1 to N8 were found in the same way while the specification was written, by working its cycle-level rules and figures through concrete cases. Rows V1 to V8 were found later, by the testbench, its mutants and a blanking sweep of the model and the RTL. Row V9 is the case that release 1.2 left open, tested first from the interface reference in release 1.3. Rows N9 to N13 came from further cases worked through the plan, and each was run as a directed test or check on the design before it was changed. Rows S1 to S5 were found by working the spare-cell plan of release 1.1 through the flow scripts and the sign-off tool's documentation before the spares were built. Rows E1 to E5 were found by working the request for release 1.2's metal-only change through the statement of work, the sign-off tool's documentation and the flow before the ECO stages were written. Rows E6 and E7 came from the ECO runs themselves.
+Rows R1 to R5, L1 to L5 and B1 to B4 came from concrete cases worked step by step through the statement of work and the plan before design work, with the plan's budgets recomputed. Each was shown with its failing case, and the plan was fixed before the specification was written. Rows N1 to N8 were found in the same way while the specification was written, by working its cycle-level rules and figures through concrete cases. Rows V1 to V8 were found later, by the testbench, its mutants and a blanking sweep of the model and the RTL. Row V9 is the case that release 1.2 left open, tested first from the interface reference in release 1.3. Rows N9 to N13 came from further cases worked through the plan, and each was run as a directed test or check on the design before it was changed. Rows S1 to S5 were found by working the spare-cell plan of release 1.1 through the flow scripts and the sign-off tool's documentation before the spares were built. Rows E1 to E5 were found by working the request for release 1.2's metal-only change through the statement of work, the sign-off tool's documentation and the flow before the ECO stages were written. Rows E6 and E7 came from the ECO runs themselves. Rows F1 to F5 were found by working the request for release 1.3's all-layer stepping through the statement of work, the sign-off tool's documentation and the project at dae08e0 before it was built.
 
 .. list-table::
    :header-rows: 1
@@ -252,3 +252,28 @@ Rows R1 to R5, L1 to L5 and B1 to B4 came from concrete cases worked step by ste
      - medium
      - The route also frees held nets with a shape within 1 um of any violation (ECO_FREE_MARGIN_UM).
      - ECO route summary of run 17 (reports/eco_route_summary.txt)
+   * - F1
+     - signoff/pending held 14 rows of carina_lrt and carina_lrt_revb (the registers and resets runs, coverage, mutants, gatesim, revision B's clock slew) and check-final-revb. With release 1.2's fixes in rtl/ and tb/ nothing fails under them, and sign-off fails a level on a pending row that matches no failure, so removing them only after the clean run would make both required runs fail.
+     - high
+     - The rows were removed in the commit that takes the fixes into the sources (c82c252), before the clean run. A row comes back only for a miss that a run shows, with its figure and cause.
+     - run 18: the clean `make signoff` and `signoff run --release` on both levels (runs/r18_all_layer.rst)
+   * - F2
+     - A base record written from the clean build and compared with the same build passes by construction, and it lists instances only, with no wiring or pins, so it cannot show that a layout is rebuilt exactly.
+     - medium
+     - Release 1.3 commits its records (flow/base/) for the next metal-only change and claims nothing from them. The plan (Levels of a metal-only change) says what a record covers and what it does not.
+     - the next metal-only change's base compare
+   * - F3
+     - With the ECO levels gone, no check holds release 1.2's pins: [[rebuilt]] accepts a recommitted table, the floorplan check tests only sides and windows, and revision B's pin check reads the same committed table, so a moved pin would pass. Release 1.2's tables also differ from the base tables in their header line.
+     - high
+     - The pin inputs (flow/pins/) are copies of the data lines of release 1.2's tables, written by make pin-input from 81b2b82. Revision A's floorplan places its pins from its input. make signoff compares the data lines of each level's built table with its input (flow/check_pin_table.py) and fails on any difference; the recommit rule never applies to the inputs. The check failed on a copy with one pin moved by one track (its self-test) and on release 1.0's table (93 lines).
+     - ``make check-pin-input``, ``check-pin-input-revb`` and ``check-pin-input-selftest`` in make signoff
+   * - F4
+     - The RTL-freeze rows for release 1.2's RTL fix were to keep V8 and V6 as reasons, but V6 changed only the testbench and the interface reference, so one RTL change would be given a false reason.
+     - low
+     - Both rows cite V8 alone. V6 stays outside the freeze table.
+     - README, RTL freeze
+   * - F5
+     - The README would name `make signoff` at 81b2b82 as the way to rebuild release 1.2, but no make had run at that commit: run 17's ran at 409d5e1, on bases built at 3884f2e, and exited 2.
+     - medium
+     - A `make signoff` at 81b2b82 in a fresh clone with an empty build folder runs first, and must exit 0 with both bases matching their records and SIGNOFF PASS on both ECO levels. The README cites that run.
+     - runs/r17_metal_eco.rst, section Rebuild at 81b2b82

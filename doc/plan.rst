@@ -456,6 +456,8 @@ Clock gates (clock_gate around sg13g2_slgcp_1, with scan_en as test enable) stop
 
 Full scan has nine chains, eight on core_clk and one on hclk, balanced in length, each within one domain and none ending on the first stage of a synchronizer. In functional mode scan_en and test_mode are 0. In shift mode scan_en is 1, test_mode is 1 and the resets are inactive.
 
+Clock slew at every clock pin, the memories' included, stays within sign-off's limit of 150 ps at the typical corner. The flow times the typical corner beside slow and fast from the clock tree on. Once the tree is built, every net with a clock pin above 120 ps at typical gets buf_8 repeaters: one beside those pins and more along the wire from the driver, at most 500 um apart. Wires are estimated there at Metal4's values, because the platform's placement estimate gives every wire about four times the resistance of the upper layers that long clock wires take. The clock-tree, global-route and final stages report the worst clock slew at typical after every repair step and stop above 150 ps; the final stage reads it on the extracted layout. In release 1.1 revision B missed the limit at seven hclk registers, 249 ps behind a leaf buffer about 800 um away, which the flow's slow and fast checks never showed.
+
 Resets
 ~~~~~~
 
@@ -589,6 +591,8 @@ Pins
 
 West and east pins must lie in the northern four fifths of their edges in both revisions, which is 1,191 um in revision A and 1,074 um in revision B. Both windows end 830 um below the north corners. West pins face the band between the macro rows, below the north row's pin halo, which ends 11.34 + 219.77 + 40 = 271.1 um below the north edge. East pins must pass between the tile buffer's pin halo, which ends 11.34 + 191.34 + 40 = 242.7 um below the north edge, and the north halo of FFT bank 1 in its revision B place, which lies 1,342.66 - (11.34 + 191.34 + 80 + 191.34 + 10) = 858.6 um below it. In revision A the east window runs from die y 659 to 1,247 um, so the 112 east pins get about 588 um, 5.2 um apart. The north and south pins lie west of the macro rows' halos, which start 553 um from the west core edge.
 
+From release 1.3 the pins no longer follow placement. Revision A's pins are placed in the floorplan stage, before global placement, by name from its pin input, flow/pins/carina_lrt_pins.txt: a committed copy of the data lines of release 1.2's pin table, which make pin-input writes from that release's commit, 81b2b82. The floorplan stops if the die differs from the table's outline, if a port has no line or a line names no port. No later step places a pin. Revision B keeps its own method: its floorplan takes revision A's pins from revision A's placed database, the north, west and east pins at revision A's positions moved down with the north edge, and the south pins on its own south edge. make signoff compares the data lines of each level's built pin table with its pin input (flow/pins/carina_lrt_pins.txt and flow/pins/carina_lrt_revb_pins.txt) and fails on any difference. A pin input is never rewritten from a build: a difference is a miss, to be found at its cause.
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -652,29 +656,28 @@ There are 48 groups. 32 lie on an 8 x 4 grid over the core, each at the nearest 
 
 The 48 groups hold 784 spare logic cells, 96 diodes and 256 tie cells, 14,170 um2 in all. The logic cells are 1.1% of the 73,876 synthesized cells without ABC's buffers, which is the usual budget. The area raises utilization by about 0.4 points on revision A and 0.5 on revision B. The spares draw leakage only.
 
-Every spare is placed on legal sites and fixed (FIRM) after global placement, before the scan chains are stitched. Gates, diodes and tie cells are dont_touch, their inputs are tied low and their outputs are left open. Repair, the clock tree, routing and the ECO therefore leave them unsized, unmoved and unbuffered. The spare flops are scan flops on the clock of the logic around them, with D tied low and RESET_B tied high. They are not dont_touch, because a dont_touch flop stops the tree builder, so they are clocked by the tree and stitched into the chains like every other flop. Repair can therefore reset a spare flop's FIRM status (one flop of revision B in run 16), and the spare check reports it. A tied D makes a flop count as a synchronizer's first stage, so spare flops that would end a chain are moved to its head. The scan checks count them in every flop scanned.
+Every spare is placed on legal sites and fixed (FIRM) after global placement, before the scan chains are stitched. Gates, diodes and tie cells are dont_touch, their inputs are tied low and their outputs are left open. Repair, the clock tree, routing and the ECO therefore leave them unsized, unmoved and unbuffered. The spare flops are scan flops on the clock of the logic around them, with D tied low and RESET_B tied high. They are not dont_touch when the tree is built, because a dont_touch flop stops the tree builder, so they are clocked by the tree and stitched into the chains like every other flop. In release 1.1 a repair step at global route reset one spare flop's FIRM status on revision B (run 16). From release 1.3 the clock-tree, global-route, detailed-route and final stages mark every spare dont_touch once the tree is built and before their repair steps, check every spare's status after each step and stop on one that is not FIRM, and clear the mark before they write their database, so that a metal-only change finds the spares as placement left them. A tied D makes a flop count as a synchronizer's first stage, so spare flops that would end a chain are moved to its head. The scan checks count them in every flop scanned.
 
 An antenna violation on a rerouted net is mended first by the router's layer change, as in the flow's own antenna rounds. Where that is not enough, a spare diode of the nearest group is taken off its tie and joined to the net.
 
 Levels of a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A metal-only change is signed off on levels of its own, carina_lrt_eco and carina_lrt_revb_eco, configured in signoff/carina_lrt_eco.toml and signoff/carina_lrt_revb_eco.toml. Each includes its revision's locked limits and the sign-off settings that the base levels use. The base levels carina_lrt and carina_lrt_revb stay as they were built, with their own configurations and open rows.
+A metal-only change is signed off on levels of its own, carina_lrt_eco and carina_lrt_revb_eco, each with a configuration that includes its revision's locked limits and the sign-off settings of the base levels. Release 1.2 was such a change, on release 1.1's layouts; its levels, patches, edits and base records are at its commit, 81b2b82, where `make signoff` rebuilds it. They are not on later commits. The scripts stay, for the next change: flow/metal_eco.mk (the make rules, which the Makefile does not include), flow/scripts/metal_eco.tcl (edits from spares), flow/scripts/metal_route.py (the held-net route), flow/scripts/metal_final.tcl, flow/scripts/metal_timing.tcl (every mode and corner, clock slew at typical included), and flow/base_record.mk and flow/base_record.tcl (the base record and its compare).
 
-The base is the routed database of the release that the change goes into (run 16 for release 1.2). Its RTL, testbench, test inputs, flow scripts and settings stay unchanged, so make rebuilds it. The fix to the RTL and the testbench is kept as patches in eco/, which make applies to a copy under build/eco/src. That copy is synthesized with the base's settings into build/carina_lrt_eco, and the result is the ECO levels' synthesized netlist, shared by both revisions so that their logic stays equal. No base stage reads a patch.
+A change is set up on a released base as follows:
 
-eco/base/ holds a record of each base's instances (name, master, location, orientation and placement status, fill included) as digests, generated by flow/base_record.tcl. Before any edit, make compares the rebuilt base with its record and stops on a difference.
+- Work from the release's commit, so that make rebuilds the base from its own RTL, testbench, test inputs, flow scripts and settings. No base stage may read a fix.
+- Put the RTL and test fixes as patches in eco/. make applies them to a copy under build/eco/src and synthesizes that copy with the base's settings into build/carina_lrt_eco; the result is the ECO levels' netlist, shared by both revisions so that their logic stays equal.
+- Write the edits as Tcl scripts in eco/ for each revision, include flow/metal_eco.mk after flow/base_record.mk, and set ECO_EDITS_A and ECO_EDITS_B to them. The edits take the nearest free spare of the needed cell, rewire pins and record every used spare, changed pin and touched net. A signal on a critical net reaches spares far from its driver through a spare buffer beside that driver.
+- Add signoff/carina_lrt_eco.toml and signoff/carina_lrt_revb_eco.toml. Each has a [frozen] table whose start is its base's final database, keeping base_layers, ports, pins, pin_order and outline (and clock_tree on a revision whose tree the change leaves alone), and goals that hold cells_added, cells_removed, cells_resized and cells_moved at 0. The logic is compared with the patched RTL by equivalence.
+- Before any edit, make compares each rebuilt base with the release's committed base record (flow/base/carina_lrt_final.txt and flow/base/carina_lrt_revb_final.txt) and stops on a difference.
 
-The change itself is a Tcl script of edits for each revision (eco/logic.tcl, and eco/hclk_revb.tcl on revision B), run on the base's final database by flow/scripts/metal_eco.tcl. The edits take the nearest free spare of the needed cell, rewire pins and record every used spare, changed pin and touched net. A signal that lies on a critical net reaches spares far from its driver through a spare buffer beside that driver, so that the critical net gains only one input and a short wire. Every spare is set FIRM again before the edits. The router moves neighbouring wires and clock trunks even when they are FIXED or dont_touch, so flow/scripts/metal_route.py reads the edited layout from its DEF in a second database, turns every untouched net into a special net with its shapes as special wires, and routes only the touched nets. Where a pass leaves violations, the held nets that the router names, and those with a held shape within 1 um of a violation, are freed and routed in the next pass, up to three passes, and the record lists them. Their wiring is copied back into the edited database from the routed DEF, and each copy is compared with its source shape by shape. The stage then extracts the layout and times every mode at the slow, fast and typical corners, clock slew at typical included (flow/scripts/metal_timing.tcl).
+The router moves neighbouring wires and clock trunks even when they are FIXED or dont_touch, so metal_route.py reads the edited layout from its DEF in a second database, turns every untouched net into a special net with its shapes as special wires, and routes only the touched nets. A net routed clean in one pass keeps its wiring and is held in later passes; the nets that a violation names are routed again, with the held nets named or lying within ECO_FREE_MARGIN_UM of it on the same layer, which lose their base wiring. The wiring is copied back into the edited database from the routed DEF and compared shape by shape.
 
-Each ECO configuration has a [frozen] table whose start is its base's final database. It keeps base_layers, ports, pins, pin_order and outline, and clock_tree on revision A, whose tree the change leaves alone. Its goals hold cells_added, cells_removed, cells_resized and cells_moved at 0. The logic is compared with the patched RTL and its synthesis by equivalence, not by the frozen logic key.
+A base record lists every instance of a routed database, fill included, with its master, location, orientation and placement status, as a digest for each master and in total, written by flow/base_record.tcl (make base-record and base-record-revb). It holds no wiring, pins or nets, so it shows that the cells of a rebuilt base are where they were, not that its routing is. Each release commits the records of its own clean build as generated files. Release 1.3's records were written from its clean build; compared with that build they show nothing, and the release claims nothing from them. They serve the next metal-only change, which compares its rebuilt base with them.
 
-A later respin of the base layers must change the following, which the metal-only change cannot:
-
-- the pins are placed from a committed pin table in the floorplan, so that they no longer follow placement (93 pins moved between releases 1.0 and 1.1);
-- the clock tree's repair is held to sign-off's clock slew limit of 150 ps at the typical corner, which the flow's slow and fast corners never show;
-- the spare flops are kept FIRM through every repair step;
-- the fixes of release 1.2 are taken into the RTL, and revision B's [frozen] logic check against revision A's placed database comes back.
+Release 1.3 made the base respin that release 1.2 could not: the pins are placed from the pin input in the floorplan stage (Pins), the clock tree and every later repair are held to sign-off's clock slew limit at typical (Clocking), the spares stay FIRM through every repair step (Spare cells), and release 1.2's fixes are in the RTL, with revision B's [frozen] logic check against revision A's placed database.
 
 Power grid
 ----------

@@ -1,8 +1,9 @@
-# instance record of run 16's routed databases, the base of the metal-only change
+# instance records of the routed databases, the base of a metal-only change (the plan, Levels of a
+# metal-only change). Each release commits its own record, as a generated file, from its clean build.
 .PHONY: base-check base-check-revb base-check-selftest base-record base-record-revb
 BASE_RECORD_SCRIPT = flow/base_record.tcl
-BASE_RECORD = eco/base/carina_lrt_final.txt
-BASE_RECORD_REVB = eco/base/carina_lrt_revb_final.txt
+BASE_RECORD = flow/base/carina_lrt_final.txt
+BASE_RECORD_REVB = flow/base/carina_lrt_revb_final.txt
 BASE_CHECK_DIR ?= $(BUILD_DIR)
 BASE_CHECK_DIR_REVB ?= $(REVB_DIR)
 BASE_SELFTEST_DIR ?= $(BASE_CHECK_DIR)/base_selftest

@@ -15,8 +15,9 @@ export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m
 export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 export CORNERS = slow fast
 # Sign-off's capacitance factor for each corner on extracted parasitics; the flow's estimates and
-# extractions take the same factors (flow/scripts/load.tcl).
-export RC_CAP_SCALE = slow 1.12 fast 0.88
+# extractions take the same factors (flow/scripts/load.tcl). Typical is timed beside slow and fast
+# in the stages from the clock tree on, for sign-off's clock slew limit (flow/scripts/clock_slew.tcl).
+export RC_CAP_SCALE = slow 1.12 fast 0.88 typ 1.0
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -101,6 +102,16 @@ export CTS_MACRO_LEAD_NS = 0.45
 # flow/scripts/cts.tcl), for the path through the 64-bit forward mux to the forwarding adder.
 export CTS_EARLY_REGISTERS = u_bank?.sel_*
 export CTS_EARLY_LEAD_NS = 0.4
+# Sign-off's clock slew limit at typical, which the clock-tree, global-route and final stages check
+# after every repair step. The tree is repaired to the target after it is built, with wires estimated
+# at Metal4's values (flow/scripts/clock_slew.tcl), by buf_8 repeaters beside the loads. At that
+# estimate run 16's revision B read 137 ps where sign-off found 249 ps on the two hclk leaves about
+# 1,000 um from their registers, and those leaves were the only nets above 120 ps.
+export CLOCK_SLEW_LIMIT_NS = 0.150
+export CLOCK_SLEW_TARGET_NS = 0.120
+export CLOCK_SLEW_LAYER = Metal4
+export CLOCK_REPEATER_CELL = sg13g2_buf_8
+export CLOCK_REPEATER_DISTANCE_UM = 500
 # Setup reads about 0.6 ns worse at global route than after the tree, and repair there is slow,
 # so the tree stage repairs to a margin.
 export SETUP_SLACK_MARGIN = 0.15

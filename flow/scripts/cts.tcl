@@ -1,6 +1,9 @@
 source flow/scripts/load.tcl
+source flow/scripts/clock_slew.tcl
+source flow/scripts/spare_status.tcl
 
-open_stage [stage_path 5_place.odb]
+set ::stage_name 6_cts
+open_stage [stage_path 5_place.odb] typ
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
@@ -194,6 +197,16 @@ read_sdc flow/constraints/carina_lrt.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# sign-off's clock slew limit at typical, on the tree as built, before any repair
+clock_slew_placement {
+  clock_slew_repair $::env(CLOCK_SLEW_TARGET_NS)
+  clock_slew_check "the tree"
+}
+
+# Every repair step below leaves the spares FIRM and the clock slew within the limit.
+spares_hold
+spares_check "the tree"
+
 # memory clock report
 set flop_means {}
 foreach corner $::env(CORNERS) {
@@ -227,8 +240,10 @@ close $report
 # enable has no setup check at the functional period and would take the whole effort.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
+after_repair "electrical repair"
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+after_repair "setup repair"
 
 # rebuffer chains, as in placement
 set chained {}
@@ -240,13 +255,17 @@ if {[llength $chained] > 0} {
   remove_buffers {*}$chained
   estimate_parasitics -placement
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffering
+  after_repair "rebuffer removal"
 }
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+after_repair "hold repair"
 detailed_placement
 optimize_mirroring
 global_connect
 check_placement -verbose
+after_repair "legalization"
+spares_release
 
 # reports
 set_case_analysis 0 [get_ports {scan_en test_mode}]

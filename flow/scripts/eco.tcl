@@ -1,6 +1,9 @@
 source flow/scripts/load.tcl
+source flow/scripts/clock_slew.tcl
+source flow/scripts/spare_status.tcl
 
-open_stage [stage_path 8_route.odb]
+set ::stage_name 9_eco
+open_stage [stage_path 8_route.odb] typ
 set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc flow/constraints/carina_lrt.sdc
@@ -28,9 +31,18 @@ proc cell_places {block} {
 
 source flow/scripts/droute.tcl
 
+# The spares stay FIRM and the clock slew within sign-off's limit through every step below, judged
+# on the extracted parasitics, with estimates for the nets that a step changes.
+spares_hold
+proc after_repair {step} {
+  spares_check $step
+  clock_slew_check $step
+}
+
 # routed timing
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 puts "before the eco"
+after_repair "detailed route"
 report_slack
 set before [cell_places $block]
 
@@ -43,6 +55,7 @@ global_route -start_incremental
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning -skip_buffer_removal \
   -skip_pin_swap
+after_repair "setup sizing"
 
 # electrical repair
 # Slew and capacitance are repaired on the extracted parasitics by sizing up the driver, until each
@@ -170,6 +183,7 @@ if {$buffered > 0} {
   unset_case_analysis [get_ports {scan_en test_mode}]
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_path 9_eco_electrical_after.rpt]
+after_repair "electrical repair"
 
 # hold repair
 # New nets have no parasitics here, so the hold margin stays small. The first ECO, with electrical
@@ -177,6 +191,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_p
 # from +0.176 ns to -0.678 ns in routed timing and to -1.2 ns at sign-off.
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement
+after_repair "hold repair"
 
 # rip up what changed
 # Nets of new, resized and moved cells lose their wires, so that the router connects them afresh.
@@ -214,6 +229,8 @@ global_route -end_incremental -allow_congestion
 filler_placement $::env(FILL_CELLS)
 global_connect
 route_and_repair_antennas 9_eco
+spares_check "detailed route"
+spares_release
 report_design_area
 
 # outputs

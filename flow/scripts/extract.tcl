@@ -1,7 +1,9 @@
 source flow/scripts/load.tcl
+source flow/scripts/clock_slew.tcl
 
 # The database is read and never written here, because extraction drops the router's patches.
-open_stage $::env(EXTRACT_ODB)
+set ::stage_name $::env(EXTRACT_STAGE)_extract
+open_stage $::env(EXTRACT_ODB) typ
 set ::clock_tree_built 1
 read_sdc flow/constraints/carina_lrt.sdc
 set_propagated_clock [all_clocks]
@@ -27,3 +29,6 @@ report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
+
+# sign-off's clock slew limit at typical, on the extracted parasitics
+clock_slew_check "extraction of $stage"

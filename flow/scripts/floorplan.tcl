@@ -41,10 +41,59 @@ foreach setting {TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT} {
 }
 
 # pins
-foreach {side names region} [pin_groups] {
-  set_io_pin_constraint -pin_names $names -region $side:[join $region -]
+# Revision A's pins are placed here, before global placement, by name from the committed pin input
+# (PIN_INPUT, the data lines of release 1.2's table), and no later step moves them. The die must be
+# the table's outline, and every signal port must have exactly one line. Revision B places its own
+# pins from revision A's placed database (floorplan_revb.tcl), so it keeps the windows here.
+if {[info exists ::env(REVISION)] && $::env(REVISION) eq "b"} {
+  foreach {side names region} [pin_groups] {
+    set_io_pin_constraint -pin_names $names -region $side:[join $region -]
+  }
+  place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) \
+    -corner_avoidance 0 -min_distance 2
+} else {
+  set dbu [$block getDbUnitsPerMicron]
+  set channel [open $::env(PIN_INPUT)]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set placed [dict create]
+  foreach line $lines {
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {[lindex $line 0] eq "outline"} {
+      set die [$block getDieArea]
+      set built [format "outline %.3f %.3f %.3f %.3f" [expr {double([$die xMin]) / $dbu}] \
+        [expr {double([$die yMin]) / $dbu}] [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+      if {$built ne [join $line]} {
+        error "pin input: the die is '$built', the table gives '[join $line]'"
+      }
+      continue
+    }
+    if {[llength $line] != 8} {
+      error "pin input: unparsed line '$line'"
+    }
+    lassign $line name direction layer edge x y width height
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin input: no port $name in the netlist"
+    }
+    if {[string tolower [$bterm getIoType]] ne $direction} {
+      error "pin input: $name is [string tolower [$bterm getIoType]] in the netlist and $direction in the table"
+    }
+    if {[dict exists $placed $name]} {
+      error "pin input: $name is listed twice"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] \
+      -force_to_die_boundary
+    dict set placed $name $edge
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $placed [$bterm getName]]} {
+      error "pin input: port [$bterm getName] has no line"
+    }
+  }
+  puts "pins: [dict size $placed] placed from $::env(PIN_INPUT)"
 }
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) \
-  -corner_avoidance 0 -min_distance 2
 
 write_db [stage_path 3_floorplan.odb]

@@ -1,6 +1,9 @@
 source flow/scripts/load.tcl
+source flow/scripts/clock_slew.tcl
+source flow/scripts/spare_status.tcl
 
-open_stage [stage_path 6_cts.odb]
+set ::stage_name 7_grt
+open_stage [stage_path 6_cts.odb] typ
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
@@ -15,6 +18,15 @@ proc report_slack {} {
 set ::clock_tree_built 1
 read_sdc flow/constraints/carina_lrt.sdc
 set_propagated_clock [all_clocks]
+
+# The spares stay FIRM and the clock slew within sign-off's limit through every step below
+# (flow/scripts/spare_status.tcl, flow/scripts/clock_slew.tcl), judged on global-route parasitics.
+spares_hold
+proc after_repair {step} {
+  spares_check $step
+  estimate_parasitics -global_routing
+  clock_slew_check $step
+}
 
 # memory pin diodes
 # The memories' abstracts carry no antenna values, so check_antennas misses long wires into and out
@@ -104,6 +116,7 @@ close $report
 puts "global route overflow $overflow in [dict size $tiles] tiles"
 
 # timing on global-route parasitics
+after_repair "global route"
 estimate_parasitics -global_routing
 report_clock_skew -setup -digits 3 > [report_path 7_grt_skew.rpt]
 report_clock_skew -hold -digits 3 >> [report_path 7_grt_skew.rpt]
@@ -145,10 +158,26 @@ proc rebuffer_chains {length} {
       lappend chain [dict get $following [lindex $chain end]]
     }
     if {[llength $chain] >= $length} {
-      lappend names {*}$chain
+      lappend names $chain
     }
   }
   return $names
+}
+
+# Each chain of at least the length, with the worst setup slack through its last cell, so that the
+# report shows whether the chains lie on failing paths of this netlist.
+proc report_rebuffer_chains {length when} {
+  set chains [rebuffer_chains $length]
+  set channel [open [report_path 7_grt_rebuffer_chains.rpt] a]
+  puts $channel "$when: [llength $chains] chains of $length or more rebuffer cells, [llength [concat {*}$chains]] cells"
+  foreach chain $chains {
+    set pin [get_pins [lindex $chain end]/X]
+    puts $channel [format "  %d cells, %s to %s, worst slack %.3f ns" [llength $chain] [lindex $chain 0] \
+      [lindex $chain end] [sta::time_sta_ui [get_property $pin slack_max]]]
+  }
+  puts $channel "$when: worst setup slack [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns"
+  close $channel
+  return $chains
 }
 
 # repair on global-route parasitics
@@ -159,9 +188,11 @@ repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
+after_repair "electrical repair"
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_buffering
+after_repair "setup sizing"
 # Buffering here needs its own incremental route. Revision B, at 52.6%, gained it: run 10's repair
 # by sizing left -0.756 ns and -45 ns of TNS on wire-heavy paths, and with buffers -0.182 and -0.585.
 if {$::env(GRT_SETUP_BUFFERING)} {
@@ -173,17 +204,22 @@ if {$::env(GRT_SETUP_BUFFERING)} {
   # chains of REVB_GRT_REBUFFER_CHAIN or more are removed here and their paths sized, which took it
   # to -0.007 ns. Revision A keeps its chains, because its one chain of 39 cells keeps a long side
   # load off the solver's result path, which fell from -0.186 to -1.461 ns without it.
+  # Both revisions report their chains; only revision B removes them.
+  file delete [report_path 7_grt_rebuffer_chains.rpt]
+  set chains [report_rebuffer_chains $::env(REVB_GRT_REBUFFER_CHAIN) "after the buffering repair"]
   set chain_length [expr {[info exists ::env(REVISION)] && $::env(REVISION) eq "b" ? $::env(REVB_GRT_REBUFFER_CHAIN) : 0}]
   if {$chain_length > 0} {
-    set chained [rebuffer_chains $chain_length]
+    set chained [concat {*}$chains]
     puts "rebuffer chain cells removed: [llength $chained]"
     if {[llength $chained] > 0} {
       remove_buffers {*}$chained
       repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_buffering
+      report_rebuffer_chains $::env(REVB_GRT_REBUFFER_CHAIN) "after removal and sizing"
     }
   }
   detailed_placement
   global_route -end_incremental -allow_congestion
+  after_repair "setup buffering"
   estimate_parasitics -global_routing
   report_slack
 }
@@ -192,6 +228,7 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
+after_repair "hold repair"
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_checks -corner slow -path_delay max -group_path_count 30 -sort_by_slack \
@@ -205,6 +242,8 @@ repair_antennas sg13g2_antennanp -iterations $::env(GRT_ANTENNA_ITERATIONS) \
   -ratio_margin $::env(GRT_ANTENNA_MARGIN) -allow_congestion
 check_placement -verbose
 check_antennas -report_file [report_path 7_grt_antennas.rpt]
+after_repair "antenna repair"
+spares_release
 
 # timing after antenna repair
 estimate_parasitics -global_routing

@@ -8,7 +8,8 @@ set name $::env(DESIGN_NAME)
 file mkdir $out
 
 # parasitics of the corner
-# Typical has no factor in RC_CAP_SCALE and takes the extraction as it stands.
+# Each corner takes its factor from RC_CAP_SCALE (1.0 at typical); a corner without one takes the
+# extraction as it stands.
 set spef [file join $out ${name}_$corner.spef]
 if {[dict exists $::env(RC_CAP_SCALE) $corner]} {
   scale_spef [stage_path final.spef] $spef [corner_cap_scale $corner]

@@ -1,14 +1,17 @@
-proc read_libraries {} {
-  define_corners {*}$::env(CORNERS)
-  foreach corner $::env(CORNERS) {
+# The flow times CORNERS. A stage can add corners that it only reports on, such as typical, at which
+# sign-off judges clock slew (flow/scripts/clock_slew.tcl); ::flow_corners holds the session's list.
+proc read_libraries {{extra_corners {}}} {
+  set ::flow_corners [concat $::env(CORNERS) $extra_corners]
+  define_corners {*}$::flow_corners
+  foreach corner $::flow_corners {
     foreach library $::env([string toupper $corner]_LIB_FILES) {
       read_liberty -corner $corner $library
     }
   }
 }
 
-proc open_stage {odb} {
-  read_libraries
+proc open_stage {odb {extra_corners {}}} {
+  read_libraries $extra_corners
   read_db $odb
   read_sdc flow/constraints/carina_lrt.sdc
   set_corner_rc
@@ -43,7 +46,7 @@ proc set_corner_rc {} {
 
 proc corner_rc {command arguments} {
   set at [lsearch -exact $arguments -capacitance]
-  foreach name $::env(CORNERS) {
+  foreach name $::flow_corners {
     set scaled $arguments
     if {$at >= 0} {
       set value [lindex $arguments [expr {$at + 1}]]
@@ -56,7 +59,7 @@ proc corner_rc {command arguments} {
 # The same factors on the extracted parasitics: a copy of the SPEF for each corner whose capacitance
 # unit carries the factor, as sign-off's corner files do, read for that corner.
 proc read_corner_spefs {spef} {
-  foreach name $::env(CORNERS) {
+  foreach name $::flow_corners {
     set copy "[file rootname $spef].$name.spef"
     scale_spef $spef $copy [corner_cap_scale $name]
     read_spef -corner $name $copy

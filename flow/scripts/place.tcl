@@ -9,8 +9,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # global placement
-global_placement -skip_io -density $::env(PLACE_DENSITY)
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance 0 -min_distance 2
+# The pins were placed in the floorplan stage and are fixed; no step of placement moves them.
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 # spare cells
@@ -20,7 +19,6 @@ source flow/scripts/spares.tcl
 
 # scan chains
 source flow/scripts/scan_stitch.tcl
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance 0 -min_distance 2
 
 # port buffers
 # Every port that switches gets a buffer of its own, so that its load and drive are the buffer's.

@@ -1,5 +1,7 @@
 source flow/scripts/load.tcl
+source flow/scripts/spare_status.tcl
 
+set ::stage_name 8_route
 open_stage [stage_path 7_grt.odb]
 set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
@@ -16,7 +18,10 @@ global_connect
 check_placement -verbose
 
 # detailed route
+spares_hold
 route_and_repair_antennas 8_route
+spares_check "detailed route and antenna repair"
+spares_release
 
 report_design_area
 

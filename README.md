@@ -104,8 +104,9 @@ test, and are listed here with it.
 | commit | change | reason |
 |---|---|---|
 | e4b060c, e4ad2f8 | the solver's accumulator magnitude is the accumulator XOR a six-level prefix OR of the bits below, with the levels kept as wires; the function is unchanged (yosys sat proves it equal to the old `-acc` form) | run 9's sign-off of revision B: setup -0.595 ns on u_solver.acc to numerator_magnitude, a 45-gate ripple for the negation |
-| eco/rtl.patch (release 1.2, applied by make to a copy; rtl/ stays as at 9f9b3a6) | register file: late_cond_q also counts the solver's done cycle (`acc_allow & (solver_active \| solver_done)`) | the bench's registers run (fit_edges): a frame start at FIT_CYCLES + 1 cycles of blanking kept the old transform and was not counted late (review row V8) |
-| eco/rtl.patch (release 1.2) | register file: the fit counter starts at 2 on a fit request, so that FIT_CYCLES counts to the edge that ends the done cycle | the same run: FIT_CYCLES read 1,282 against a staging edge at 1,283 (review row V8) |
+| c82c252 (release 1.3; release 1.2 carried it as eco/rtl.patch, applied to a copy) | register file: late_cond_q also counts the solver's done cycle (`acc_allow & (solver_active \| solver_done)`) | the bench's registers run (fit_edges): a frame start at FIT_CYCLES + 1 cycles of blanking kept the old transform and was not counted late (review row V8) |
+| c82c252 (release 1.3; release 1.2 as eco/rtl.patch) | register file: the fit counter starts at 2 on a fit request, so that FIT_CYCLES counts to the edge that ends the done cycle | the same run: FIT_CYCLES read 1,282 against a staging edge at 1,283 (review row V8) |
+| c82c252 (release 1.3) | pixel front end: a frame start arms the front end only if the front end was also enabled at the edge before, where the accumulate permission is sampled | the bench's registers run, clearing train with TRACK on, written first from the interface reference (Collisions and ordering): on release 1.2's RTL the first tagged frame start after a clearing pass was not accumulated (OVERRUN_COUNT 0x6e, expected 0x6f) (review row V9) |
 
 Synthesis also keeps each site bank's own write-request registers
 (flow/scripts/synth_keep.tcl), which flat synthesis had merged into bank 1's,
