@@ -48,8 +48,7 @@ $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.hash
 synth: $(BUILD_DIR)/1_synth.v
 
 # OpenROAD stages
-COMMON_SCRIPTS = flow/scripts/load.tcl flow/scripts/clock_slew.tcl flow/scripts/spare_status.tcl \
-  flow/constraints/carina_lrt.sdc
+COMMON_SCRIPTS = flow/scripts/load.tcl flow/constraints/carina_lrt.sdc
 LIBRARY_SETTINGS = TECH_LEF SC_LEF ADDITIONAL_LEFS CORNERS SLOW_LIB_FILES FAST_LIB_FILES RC_CAP_SCALE
 
 define openroad_stage
@@ -108,7 +107,7 @@ pdn: $(BUILD_DIR)/4_pdn.odb
 PLACE_SETTINGS = PLACE_DENSITY PORT_BUFFER_CELL SLEW_MARGIN_PCT CAP_MARGIN_PCT PLACE_REPAIR_TIMING SCAN_CORE_CHAINS SCAN_HOST_CHAINS DONT_USE_CELLS IO_PLACER_H IO_PLACER_V \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER SPARE_GRID SPARE_UNITS SPARE_CELLS SPARE_CONTROL_EXTRA SPARE_TIE_FANOUT SPARE_EDGE_UM \
   SPARE_GAP_UM
-PLACE_SCRIPTS = flow/scripts/place.tcl flow/scripts/spares.tcl flow/scripts/scan_stitch.tcl
+PLACE_SCRIPTS = flow/scripts/place.tcl flow/scripts/spares.tcl flow/scripts/scan_stitch.tcl flow/scripts/spare_status.tcl
 
 $(BUILD_DIR)/5_place.hash: $(BUILD_DIR)/4_pdn.odb FORCE
 	$(call input_hash,$< $(PLACE_SCRIPTS) $(COMMON_SCRIPTS),$(PLACE_SETTINGS))
@@ -177,6 +176,8 @@ image: runs/carina_lrt_placed.png
 # clock tree, global route, detailed route, eco and gds
 # The same rules serve both revisions: $(1) is the build folder and $(2) the environment.
 .PHONY: cts grt route final gds handoff handoff-revb cts-revb grt-revb route-revb final-revb gds-revb
+# the clock slew and spare status checks of the stages from the clock tree on
+STAGE_CHECK_SCRIPTS = flow/scripts/clock_slew.tcl flow/scripts/spare_status.tcl
 CLOCK_SLEW_SETTINGS = CLOCK_SLEW_LIMIT_NS CLOCK_SLEW_TARGET_NS CLOCK_SLEW_LAYER CLOCK_REPEATER_CELL \
   CLOCK_REPEATER_DISTANCE_UM TYP_LIB_FILES
 CTS_SETTINGS = $(LIBRARY_SETTINGS) $(CLOCK_SLEW_SETTINGS) DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_CLUSTER_SIZE \
@@ -205,28 +206,28 @@ endef
 
 define back_end
 $(1)/6_cts.hash: $(1)/5_place.odb FORCE
-	$$(call input_hash,$$< flow/scripts/cts.tcl $(COMMON_SCRIPTS),$(CTS_SETTINGS))
+	$$(call input_hash,$$< flow/scripts/cts.tcl $(STAGE_CHECK_SCRIPTS) $(COMMON_SCRIPTS),$(CTS_SETTINGS))
 
 $(1)/6_cts.odb: $(1)/6_cts.hash
 	@mkdir -p $(1)/logs
 	$(2) $(TIMED) $(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(1)/logs/6_cts.log
 
 $(1)/7_grt.hash: $(1)/6_cts.odb FORCE
-	$$(call input_hash,$$< flow/scripts/grt.tcl $(COMMON_SCRIPTS),$(GRT_SETTINGS))
+	$$(call input_hash,$$< flow/scripts/grt.tcl $(STAGE_CHECK_SCRIPTS) $(COMMON_SCRIPTS),$(GRT_SETTINGS))
 
 $(1)/7_grt.odb: $(1)/7_grt.hash
 	@mkdir -p $(1)/logs
 	$(2) $(TIMED) $(OPENROAD) flow/scripts/grt.tcl 2>&1 | tee $(1)/logs/7_grt.log
 
 $(1)/8_route.hash: $(1)/7_grt.odb FORCE
-	$$(call input_hash,$$< flow/scripts/route.tcl flow/scripts/droute.tcl $(COMMON_SCRIPTS),$(ROUTE_SETTINGS))
+	$$(call input_hash,$$< flow/scripts/route.tcl flow/scripts/droute.tcl $(STAGE_CHECK_SCRIPTS) $(COMMON_SCRIPTS),$(ROUTE_SETTINGS))
 
 $(1)/8_route.odb: $(1)/8_route.hash
 	@mkdir -p $(1)/logs
 	$(2) $(TIMED) $(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(1)/logs/8_route.log
 
 $(1)/8_route_extract.hash: $(1)/8_route.odb FORCE
-	$$(call input_hash,$$< flow/scripts/extract.tcl $(COMMON_SCRIPTS),$(LIBRARY_SETTINGS) $(CLOCK_SLEW_SETTINGS))
+	$$(call input_hash,$$< flow/scripts/extract.tcl $(STAGE_CHECK_SCRIPTS) $(COMMON_SCRIPTS),$(LIBRARY_SETTINGS) $(CLOCK_SLEW_SETTINGS))
 
 $(1)/8_route.spef: $(1)/8_route_extract.hash
 	@mkdir -p $(1)/logs
@@ -234,14 +235,14 @@ $(1)/8_route.spef: $(1)/8_route_extract.hash
 	  | tee $(1)/logs/8_route_extract.log
 
 $(1)/9_eco.hash: $(1)/8_route.odb $(1)/8_route.spef FORCE
-	$$(call input_hash,$$< flow/scripts/eco.tcl flow/scripts/droute.tcl $(COMMON_SCRIPTS),$(ECO_SETTINGS))
+	$$(call input_hash,$$< flow/scripts/eco.tcl flow/scripts/droute.tcl $(STAGE_CHECK_SCRIPTS) $(COMMON_SCRIPTS),$(ECO_SETTINGS))
 
 $(1)/final.odb: $(1)/9_eco.hash
 	@mkdir -p $(1)/logs
 	$(2) $(TIMED) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(1)/logs/9_eco.log
 
 $(1)/final_extract.hash: $(1)/final.odb FORCE
-	$$(call input_hash,$$< flow/scripts/extract.tcl $(COMMON_SCRIPTS),$(LIBRARY_SETTINGS) $(CLOCK_SLEW_SETTINGS))
+	$$(call input_hash,$$< flow/scripts/extract.tcl $(STAGE_CHECK_SCRIPTS) $(COMMON_SCRIPTS),$(LIBRARY_SETTINGS) $(CLOCK_SLEW_SETTINGS))
 
 $(1)/final.spef: $(1)/final_extract.hash
 	@mkdir -p $(1)/logs

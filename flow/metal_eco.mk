@@ -81,7 +81,7 @@ $(1)/final.odb: $(1)/eco_routed.odb
 	BUILD_DIR=$(1) $(TIMED) $(OPENROAD) flow/scripts/metal_final.tcl 2>&1 | tee $(1)/logs/9_metal_final.log
 
 $(1)/final_extract.hash: $(1)/final.odb FORCE
-	$$(call input_hash,$(1)/final.odb flow/scripts/extract.tcl $(COMMON_SCRIPTS),$(LIBRARY_SETTINGS))
+	$$(call input_hash,$(1)/final.odb flow/scripts/extract.tcl $(STAGE_CHECK_SCRIPTS) $(COMMON_SCRIPTS),$(LIBRARY_SETTINGS) $(CLOCK_SLEW_SETTINGS))
 
 $(1)/final.spef: $(1)/final_extract.hash
 	BUILD_DIR=$(1) EXTRACT_ODB=$(1)/final.odb EXTRACT_STAGE=final $(TIMED) $(OPENROAD) flow/scripts/extract.tcl 2>&1 \

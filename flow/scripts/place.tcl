@@ -1,4 +1,6 @@
 source flow/scripts/load.tcl
+source flow/scripts/spare_status.tcl
+set ::stage_name 5_place
 
 open_stage [stage_path 4_pdn.odb]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -20,6 +22,10 @@ source flow/scripts/spares.tcl
 # scan chains
 source flow/scripts/scan_stitch.tcl
 
+# The spares stay FIRM and unsized through the repair steps below (flow/scripts/spare_status.tcl).
+spares_hold
+spares_check "scan stitching"
+
 # port buffers
 # Every port that switches gets a buffer of its own, so that its load and drive are the buffer's.
 # The chains are stitched first, because the scan outputs only then have their drivers.
@@ -28,6 +34,7 @@ buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER_CELL)
 # repair
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
+spares_check "port buffers and electrical repair"
 
 # detailed placement
 # Timing is repaired on legal positions, because legalizing after repair undid most of it.
@@ -53,6 +60,8 @@ if {$::env(PLACE_REPAIR_TIMING)} {
   detailed_placement
 }
 optimize_mirroring
+spares_check "timing repair and legalization"
+spares_release
 
 # supplies of the cells that repair added
 global_connect

@@ -1,9 +1,11 @@
 # Spare cells stay FIRM through every repair step (the plan, Spare cells)
 # Run 16's revision B lost the FIRM status of one spare flop in a repair step at global route, with
-# its cell, place and connections unchanged. The stages after placement therefore mark every spare
-# dont_touch before their repair steps, so that no repair resizes, moves or removes one, check every
-# spare's status after each step, and clear the mark before they write their database, so that a
-# later metal-only change finds the spares as placement left them. The spares are those of the
+# its cell, place and connections unchanged, and a trial placement of release 1.3's revision B
+# resized a FIRM spare flop into its neighbour. Placement, once the chains are stitched, and the
+# stages after it therefore mark every spare dont_touch before their repair steps, so that no repair
+# resizes, moves or removes one, check every spare's status after each step, and clear the mark
+# before they write their database, so that the tree builder can clock the spare flops and a later
+# metal-only change finds the spares as placement left them. The spares are those of the
 # placement's insertion record, 5_place_spares.txt beside the database.
 
 proc spare_instances {} {
@@ -34,18 +36,25 @@ proc spare_instances {} {
   return $insts
 }
 
-# The stage's reports start empty.
+# The stage's reports start empty. The gates, diodes and ties are dont_touch from placement on, so
+# only the spares that are not yet (the flops) are marked, and only those are cleared again.
 proc spares_hold {} {
   file delete [report_path ${::stage_name}_spare_status.rpt]
+  set ::spares_held {}
   foreach inst [spare_instances] {
-    $inst setDoNotTouch 1
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend ::spares_held $inst
+    }
   }
+  puts "spares held dont_touch for the repair steps: [llength $::spares_held]"
 }
 
 proc spares_release {} {
-  foreach inst [spare_instances] {
+  foreach inst $::spares_held {
     $inst setDoNotTouch 0
   }
+  set ::spares_held {}
 }
 
 # Stops the stage if a spare is not FIRM after the step.
