@@ -122,11 +122,30 @@ proc clock_slew_check {step} {
   }
 }
 
-# Repairs the tree to the target: the loads of a net above it get a repeater beside them, and a long
-# wire from the driver is split by further repeaters at most CLOCK_REPEATER_DISTANCE_UM apart. Each
+# Repairs the tree to the target: the clock pins of a net that are above it, or farther than
+# CLOCK_REPEATER_DISTANCE_UM from their driver, get a repeater beside them, and the wire from the
+# driver is split by further repeaters at most that distance apart. The distance catches the far
+# leaves that the estimate underrates: on the trial build of release 1.3, revision A's tree read at
+# most 109 ps at this stage, and 227 ps at an hclk register once globally routed, where three hclk
+# leaves lay 700 to 750 um from their registers. Each
 # repeater adds to the loads' insertion delay, which the port budgets bound for port registers, so
 # the distance is long: release 1.2 mended revision B's 800 um hclk leaf with two buf_8 (33 ps at
 # the sinks). The repeaters are legalized and placed FIRM.
+# The memories and the early forward-select registers take their clock from a tap that the tree
+# stage chose for its latency (flow/scripts/cts.tcl), so distance alone does not count for them; a
+# repeater there would undo the lead. Their slew is still held to the target.
+proc clock_slew_own_tap {inst} {
+  if {[[$inst getMaster] isBlock]} {
+    return 1
+  }
+  foreach pattern $::env(CTS_EARLY_REGISTERS) {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc clock_slew_repair {target_ns} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -139,12 +158,20 @@ proc clock_slew_repair {target_ns} {
     set scene [sta::find_scene typ]
     set nets [dict create]
     foreach pin [clock_slew_loads] {
-      if {[clock_slew_at $pin $scene] > $target_ns} {
+      set far 0
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+      if {$driver ne "NULL" && ![clock_slew_own_tap $inst]} {
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        lassign [$inst getLocation] x y
+        set far [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > $step_um}]
+      }
+      if {$far || [clock_slew_at $pin $scene] > $target_ns} {
         dict lappend nets [get_full_name [get_nets -of_objects $pin]] $pin
       }
     }
-    puts [format "clock slew repair round %d: %d nets with loads above %.0f ps at typical" $round [dict size $nets] \
-      [expr {$target_ns * 1000}]]
+    puts [format "clock slew repair round %d: %d nets with clock pins above %.0f ps at typical or over %.0f um from their driver" \
+      $round [dict size $nets] [expr {$target_ns * 1000}] $step_um]
     if {![dict size $nets]} {
       break
     }

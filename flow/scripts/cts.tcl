@@ -204,7 +204,7 @@ clock_slew_placement {
 }
 
 # Every repair step below leaves the spares FIRM and the clock slew within the limit.
-spares_hold
+spares_begin
 spares_check "the tree"
 
 # memory clock report
@@ -265,7 +265,6 @@ optimize_mirroring
 global_connect
 check_placement -verbose
 after_repair "legalization"
-spares_release
 
 # reports
 set_case_analysis 0 [get_ports {scan_en test_mode}]

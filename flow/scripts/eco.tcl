@@ -33,7 +33,7 @@ source flow/scripts/droute.tcl
 
 # The spares stay FIRM and the clock slew within sign-off's limit through every step below, judged
 # on the extracted parasitics, with estimates for the nets that a step changes.
-spares_hold
+spares_begin
 proc after_repair {step} {
   spares_check $step
   clock_slew_check $step
@@ -230,7 +230,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 route_and_repair_antennas 9_eco
 spares_check "detailed route"
-spares_release
 report_design_area
 
 # outputs

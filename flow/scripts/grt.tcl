@@ -21,7 +21,7 @@ set_propagated_clock [all_clocks]
 
 # The spares stay FIRM and the clock slew within sign-off's limit through every step below
 # (flow/scripts/spare_status.tcl, flow/scripts/clock_slew.tcl), judged on global-route parasitics.
-spares_hold
+spares_begin
 proc after_repair {step} {
   spares_check $step
   estimate_parasitics -global_routing
@@ -243,7 +243,6 @@ repair_antennas sg13g2_antennanp -iterations $::env(GRT_ANTENNA_ITERATIONS) \
 check_placement -verbose
 check_antennas -report_file [report_path 7_grt_antennas.rpt]
 after_repair "antenna repair"
-spares_release
 
 # timing after antenna repair
 estimate_parasitics -global_routing

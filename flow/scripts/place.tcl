@@ -22,8 +22,8 @@ source flow/scripts/spares.tcl
 # scan chains
 source flow/scripts/scan_stitch.tcl
 
-# The spares stay FIRM and unsized through the repair steps below (flow/scripts/spare_status.tcl).
-spares_hold
+# The spares stay FIRM, unsized and in place through the repair steps below (flow/scripts/spare_status.tcl).
+spares_begin
 spares_check "scan stitching"
 
 # port buffers
@@ -42,6 +42,7 @@ detailed_placement
 if {$::env(PLACE_REPAIR_TIMING)} {
   estimate_parasitics -placement
   repair_timing -setup -skip_last_gasp
+  spares_check "setup repair"
 
   # Repair can leave long chains of single-fanout rebuffer cells on a path that it then fails
   # to fix (30 of them on the site bank's forward-select path, -1.05 ns). Remove them and
@@ -55,13 +56,14 @@ if {$::env(PLACE_REPAIR_TIMING)} {
     remove_buffers {*}$chained
     estimate_parasitics -placement
     repair_timing -setup -skip_last_gasp -skip_buffering
+    spares_check "rebuffer removal"
   }
   repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
+  spares_check "second electrical repair"
   detailed_placement
 }
 optimize_mirroring
-spares_check "timing repair and legalization"
-spares_release
+spares_check "legalization"
 
 # supplies of the cells that repair added
 global_connect

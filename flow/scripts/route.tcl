@@ -18,10 +18,9 @@ global_connect
 check_placement -verbose
 
 # detailed route
-spares_hold
+spares_begin
 route_and_repair_antennas 8_route
 spares_check "detailed route and antenna repair"
-spares_release
 
 report_design_area
 

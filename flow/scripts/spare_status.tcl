@@ -1,81 +1,81 @@
-# Spare cells stay FIRM through every repair step (the plan, Spare cells)
+# Spare cells stay FIRM and unsized through every repair step (the plan, Spare cells)
 # Run 16's revision B lost the FIRM status of one spare flop in a repair step at global route, with
 # its cell, place and connections unchanged, and a trial placement of release 1.3's revision B
-# resized a FIRM spare flop into its neighbour. Placement, once the chains are stitched, and the
-# stages after it therefore mark every spare dont_touch before their repair steps, so that no repair
-# resizes, moves or removes one, check every spare's status after each step, and clear the mark
-# before they write their database, so that the tree builder can clock the spare flops and a later
-# metal-only change finds the spares as placement left them. The spares are those of the
-# placement's insertion record, 5_place_spares.txt beside the database.
+# resized a FIRM spare flop over the spare beside it. The gates, diodes and ties are dont_touch
+# from their insertion on. The spare flops cannot be: the tree builder stops at a dont_touch flop,
+# and repair stops (RSZ-3006) where it must buffer a net in front of a dont_touch pin, such as a
+# chain input. Placement, once the chains are stitched, and every later stage therefore check the
+# spares after each repair step: a spare that repair resized gets its recorded cell back at once,
+# before any legalization, and the stage stops on a spare that is not FIRM or not where the
+# insertion record (5_place_spares.txt beside the database) puts it.
 
-proc spare_instances {} {
+proc spare_records {} {
   set path [stage_path 5_place_spares.txt]
   set channel [open $path]
-  set names {}
+  set records {}
   while {[gets $channel line] >= 0} {
     set words [regexp -all -inline {\S+} $line]
     switch -- [lindex $words 0] {
       group {}
-      cell { lappend names [lindex $words 1] }
+      cell {
+        # cell NAME MASTER GROUP CLOCK {X Y} ORIENTATION
+        if {![regexp {^cell (\S+) (\S+) \S+ \S+ \{(-?\d+) (-?\d+)\} (\S+)$} $line -> name master x y orientation]} {
+          error "unparsed line in $path: $line"
+        }
+        lappend records [list $name $master $x $y $orientation]
+      }
       default { error "unparsed line in $path: $line" }
     }
   }
   close $channel
-  if {![llength $names]} {
+  if {![llength $records]} {
     error "$path lists no spare cell"
   }
-  set block [ord::get_db_block]
-  set insts {}
-  foreach name $names {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      error "spare $name of $path is not in the database"
-    }
-    lappend insts $inst
-  }
-  return $insts
+  return $records
 }
 
-# The stage's reports start empty. The gates, diodes and ties are dont_touch from placement on, so
-# only the spares that are not yet (the flops) are marked, and only those are cleared again.
-proc spares_hold {} {
+proc spares_begin {} {
   file delete [report_path ${::stage_name}_spare_status.rpt]
-  set ::spares_held {}
-  foreach inst [spare_instances] {
-    if {![$inst isDoNotTouch]} {
-      $inst setDoNotTouch 1
-      lappend ::spares_held $inst
+  set ::spare_records [spare_records]
+  set block [ord::get_db_block]
+  foreach record $::spare_records {
+    if {[$block findInst [lindex $record 0]] eq "NULL"} {
+      error "spare [lindex $record 0] of the insertion record is not in the database"
     }
   }
-  puts "spares held dont_touch for the repair steps: [llength $::spares_held]"
 }
 
-proc spares_release {} {
-  foreach inst $::spares_held {
-    $inst setDoNotTouch 0
-  }
-  set ::spares_held {}
-}
-
-# Stops the stage if a spare is not FIRM after the step.
+# Gives every resized spare its recorded cell back, and stops the stage if a spare is not FIRM or
+# not at its recorded place.
 proc spares_check {step} {
+  set block [ord::get_db_block]
+  set restored {}
   set loose {}
-  set count 0
-  foreach inst [spare_instances] {
-    incr count
-    if {[$inst getPlacementStatus] ne "FIRM"} {
-      lappend loose "[$inst getName] [$inst getPlacementStatus]"
+  foreach record $::spare_records {
+    lassign $record name master x y orientation
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend restored "$name [[$inst getMaster] getName]"
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+    lassign [$inst getLocation] at_x at_y
+    if {[$inst getPlacementStatus] ne "FIRM" || $at_x != $x || $at_y != $y} {
+      lappend loose "$name [$inst getPlacementStatus] at $at_x $at_y"
     }
   }
-  set line "spare status after $step: [expr {$count - [llength $loose]}] of $count FIRM"
+  set line [format "spare status after %s: %d of %d FIRM at their places, %d resized by the step and restored" \
+    $step [expr {[llength $::spare_records] - [llength $loose]}] [llength $::spare_records] [llength $restored]]
   puts $line
   set channel [open [report_path ${::stage_name}_spare_status.rpt] a]
   puts $channel $line
+  foreach entry $restored {
+    puts $channel "  restored from $entry"
+  }
   foreach entry $loose {
-    puts $channel "  not FIRM: $entry"
+    puts $channel "  not FIRM at its place: $entry"
   }
   close $channel
   if {[llength $loose]} {
-    error "spares not FIRM after $step: [join [lrange $loose 0 9] {, }]"
+    error "spares not FIRM at their places after $step: [join [lrange $loose 0 9] {, }]"
   }
 }
