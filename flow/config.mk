@@ -112,6 +112,8 @@ export CLOCK_SLEW_TARGET_NS = 0.120
 export CLOCK_SLEW_LAYER = Metal4
 export CLOCK_REPEATER_CELL = sg13g2_buf_8
 export CLOCK_REPEATER_DISTANCE_UM = 500
+# Global route repairs once more, on its own parasitics, to this target.
+export CLOCK_SLEW_TARGET_GRT_NS = 0.135
 # Setup reads about 0.6 ns worse at global route than after the tree, and repair there is slow,
 # so the tree stage repairs to a margin.
 export SETUP_SLACK_MARGIN = 0.15

@@ -146,14 +146,17 @@ proc clock_slew_own_tap {inst} {
   return 0
 }
 
-proc clock_slew_repair {target_ns} {
+# With by_distance 0, as at global route, only the slew counts, and a memory or early register gets
+# one repeater beside it, which costs its lead the least. With rounds 1 the caller legalizes,
+# routes and estimates.
+proc clock_slew_repair {target_ns {by_distance 1} {rounds 4}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set step_um $::env(CLOCK_REPEATER_DISTANCE_UM)
   set ::clock_repeaters {}
   set cell $::env(CLOCK_REPEATER_CELL)
   set added 0
-  for {set round 0} {$round < 4} {incr round} {
+  for {set round 0} {$round < $rounds} {incr round} {
     sta::worst_slack_cmd max
     set scene [sta::find_scene typ]
     set nets [dict create]
@@ -161,7 +164,7 @@ proc clock_slew_repair {target_ns} {
       set far 0
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-      if {$driver ne "NULL" && ![clock_slew_own_tap $inst]} {
+      if {$by_distance && $driver ne "NULL" && ![clock_slew_own_tap $inst]} {
         lassign [[$driver getInst] getLocation] driver_x driver_y
         lassign [$inst getLocation] x y
         set far [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > $step_um}]
@@ -196,6 +199,9 @@ proc clock_slew_repair {target_ns} {
       set to_y [expr {$sum_y / [llength $pins]}]
       set length [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / $dbu}]
       set count [expr {max(1, int(ceil($length / $step_um)))}]
+      if {!$by_distance && [clock_slew_own_tap [sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]]]} {
+        set count 1
+      }
       # from the loads back toward the driver, each repeater driving the one before
       set loads $pins
       for {set k $count} {$k >= 1} {incr k -1} {
@@ -216,6 +222,9 @@ proc clock_slew_repair {target_ns} {
       }
       puts [format "clock slew repair: %s, %d loads at %.0f um from the driver, %d repeaters" $name [llength $pins] \
         $length $count]
+    }
+    if {$rounds == 1} {
+      break
     }
     detailed_placement
     foreach inst $::clock_repeaters {

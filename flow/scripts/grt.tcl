@@ -115,7 +115,19 @@ foreach entry [lrange [lsort -integer -decreasing -index 0 $ranked] 0 19] {
 close $report
 puts "global route overflow $overflow in [dict size $tiles] tiles"
 
-# timing on global-route parasitics
+# sign-off's clock slew limit on global-route parasitics
+# The tree stage's estimate underrates some long clock wires: the trial build's revision A passed
+# it at 109 ps and read 163 ps here at FFT bank 1's clock pin, 600 um from the root buffer of its
+# gated clock. Clock pins above CLOCK_SLEW_TARGET_GRT_NS get repeaters here, before any timing
+# repair at this stage, in one incremental route.
+estimate_parasitics -global_routing
+global_route -start_incremental
+set repeaters [clock_slew_repair $::env(CLOCK_SLEW_TARGET_GRT_NS) 0 1]
+detailed_placement
+foreach inst $::clock_repeaters {
+  $inst setPlacementStatus FIRM
+}
+global_route -end_incremental -allow_congestion
 after_repair "global route"
 estimate_parasitics -global_routing
 report_clock_skew -setup -digits 3 > [report_path 7_grt_skew.rpt]
