@@ -173,8 +173,8 @@ proc clock_slew_repair {target_ns {by_distance 1} {rounds 4}} {
         dict lappend nets [get_full_name [get_nets -of_objects $pin]] $pin
       }
     }
-    puts [format "clock slew repair round %d: %d nets with clock pins above %.0f ps at typical or over %.0f um from their driver" \
-      $round [dict size $nets] [expr {$target_ns * 1000}] $step_um]
+    puts [format "clock slew repair round %d: %d nets with clock pins above %.0f ps at typical%s" $round [dict size $nets] \
+      [expr {$target_ns * 1000}] [expr {$by_distance ? [format " or over %.0f um from their driver" $step_um] : ""}]]
     if {![dict size $nets]} {
       break
     }

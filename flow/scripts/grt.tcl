@@ -185,7 +185,7 @@ proc report_rebuffer_chains {length when} {
   foreach chain $chains {
     set pin [get_pins [lindex $chain end]/X]
     puts $channel [format "  %d cells, %s to %s, worst slack %.3f ns" [llength $chain] [lindex $chain 0] \
-      [lindex $chain end] [sta::time_sta_ui [get_property $pin slack_max]]]
+      [lindex $chain end] [get_property $pin slack_max]]
   }
   puts $channel "$when: worst setup slack [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns"
   close $channel
@@ -212,22 +212,30 @@ if {$::env(GRT_SETUP_BUFFERING)} {
   repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
 
   # Buffering can string dozens of single-fanout rebuffer cells on one path, which pass inside the
-  # repair and fail once rerouted (40 buf_1 on revision B's line_u path, -0.640 ns). On revision B
-  # chains of REVB_GRT_REBUFFER_CHAIN or more are removed here and their paths sized, which took it
-  # to -0.007 ns. Revision A keeps its chains, because its one chain of 39 cells keeps a long side
-  # load off the solver's result path, which fell from -0.186 to -1.461 ns without it.
-  # Both revisions report their chains; only revision B removes them.
+  # repair and fail once rerouted. Chains of GRT_REBUFFER_CHAIN or more cells are removed here, inside
+  # the repair, and their paths sized: on revision B all of them (run 16: 40 buf_1 on the line_u
+  # path, -0.640 ns, and -0.007 ns without them), on revision A those whose last cell has negative
+  # slack here. Revision A's 39-cell chain on a passing side path keeps a long load off the solver's
+  # result path (run 16: -0.186 ns with it, -1.461 ns without), and in the trial build of release
+  # 1.3 a 28-cell buf_1 chain on the solver's result path read -0.048 ns here and -1.066 ns once
+  # rerouted, where it took 3.9 ns of the path.
   file delete [report_path 7_grt_rebuffer_chains.rpt]
-  set chains [report_rebuffer_chains $::env(REVB_GRT_REBUFFER_CHAIN) "after the buffering repair"]
-  set chain_length [expr {[info exists ::env(REVISION)] && $::env(REVISION) eq "b" ? $::env(REVB_GRT_REBUFFER_CHAIN) : 0}]
-  if {$chain_length > 0} {
-    set chained [concat {*}$chains]
-    puts "rebuffer chain cells removed: [llength $chained]"
-    if {[llength $chained] > 0} {
-      remove_buffers {*}$chained
-      repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_buffering
-      report_rebuffer_chains $::env(REVB_GRT_REBUFFER_CHAIN) "after removal and sizing"
+  set chains [report_rebuffer_chains $::env(GRT_REBUFFER_CHAIN) "after the buffering repair"]
+  set rule [expr {[info exists ::env(REVISION)] && $::env(REVISION) eq "b" ? $::env(REVB_GRT_REBUFFER_CHAIN_RULE) : \
+    $::env(GRT_REBUFFER_CHAIN_RULE)}]
+  set chained {}
+  foreach chain $chains {
+    if {$rule eq "all" || ($rule eq "failing" && [get_property [get_pins [lindex $chain end]/X] slack_max] < 0.0)} {
+      lappend chained {*}$chain
+    } elseif {$rule ni {all failing none}} {
+      error "unknown rebuffer chain rule $rule"
     }
+  }
+  puts "rebuffer chain rule $rule: [llength $chained] cells removed"
+  if {[llength $chained] > 0} {
+    remove_buffers {*}$chained
+    repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_buffering
+    report_rebuffer_chains $::env(GRT_REBUFFER_CHAIN) "after removal and sizing"
   }
   detailed_placement
   global_route -end_incremental -allow_congestion
