@@ -132,8 +132,10 @@ proc clock_slew_check {step} {
 # the distance is long: release 1.2 mended revision B's 800 um hclk leaf with two buf_8 (33 ps at
 # the sinks). The repeaters are legalized and placed FIRM.
 # The memories and the early forward-select registers take their clock from a tap that the tree
-# stage chose for its latency (flow/scripts/cts.tcl), so distance alone does not count for them; a
-# repeater there would undo the lead. Their slew is still held to the target.
+# stage chose for its latency (flow/scripts/cts.tcl), and a repeater there takes from their lead. In
+# the trial build, three repeaters in front of revision B's bank 1 memory, 666 um from its tap, left
+# the tree stage at -1.429 ns on bank 1's forwarding path. The tree stage therefore leaves them
+# alone, and global route repairs them on its own parasitics, with one repeater beside them.
 proc clock_slew_own_tap {inst} {
   if {[[$inst getMaster] isBlock]} {
     return 1
@@ -168,6 +170,11 @@ proc clock_slew_repair {target_ns {by_distance 1} {rounds 4}} {
         lassign [[$driver getInst] getLocation] driver_x driver_y
         lassign [$inst getLocation] x y
         set far [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > $step_um}]
+      }
+      # At the tree stage the memories and early registers are left to global route, which gives
+      # them a single repeater only if its own parasitics need one.
+      if {$by_distance && [clock_slew_own_tap $inst]} {
+        continue
       }
       if {$far || [clock_slew_at $pin $scene] > $target_ns} {
         dict lappend nets [get_full_name [get_nets -of_objects $pin]] $pin
