@@ -49,6 +49,10 @@ proc clock_slew_loads {} {
         continue
       }
       set cell [get_cells -of_objects $pin]
+      # An antenna diode beside a memory's clock pin has no output and no clock pin.
+      if {![llength [get_pins -quiet -of_objects $cell -filter "direction == output"]]} {
+        continue
+      }
       set kind [clock_slew_kind $cell]
       if {$kind ne "through"} {
         lappend loads $pin
