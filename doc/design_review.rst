@@ -186,7 +186,7 @@ Rows R1 to R5, L1 to L5 and B1 to B4 came from concrete cases worked step by ste
      - With one scan lane and FIT_CYCLES of 1,282, a frame that starts 1,283 cycles after the frame-end group of an accumulated frame is tagged with the old transform, LATE_COUNT does not count it and STATUS.STAGED stays set, so the step applies one frame later than the plan gives. At 1,282 and 1,284 cycles the block follows the plan.
      - medium
      - Fixed in release 1.2 (eco/rtl.patch, register file), where both halves of the fault lay. The late decision sampled solver_active, which is low in the solver's done cycle, so a frame start sampled on the edge that ends that cycle was not counted late, although the front end loads its transform at that edge, before the result is staged. It now also counts the done cycle. FIT_CYCLES took the count in the done cycle, one edge before the edge that ends it, so the fit counter now starts at 2. With one lane FIT_CYCLES reads 1,284, a frame start at FIT_CYCLES cycles of blanking is counted late and one at FIT_CYCLES + 1 takes the step. In release 1.1 the test failed as a listed miss (signoff/pending).
-     - ``+test=registers`` (fit_edges and blanking_sweep) on the patched RTL, its synthesis and both ECO netlists
+     - ``+test=registers`` (fit_edges and blanking_sweep) on the RTL from release 1.3 (on the patched RTL, its synthesis and both ECO netlists in release 1.2)
    * - V9
      - A frame start sampled on the edge that ends a clearing pass arms the front end, which reads the enable in its own cycle, but its accumulate permission comes from the edge before, when the pass still ran. With TRACK on, that frame is therefore tagged but not accumulated, and no count shows it. The specification left the case open, and release 1.2 listed it.
      - low

@@ -128,11 +128,10 @@ export GRT_SETUP_MARGIN = 0.05
 # Setup repair with buffers after the sizing (flow/scripts/grt.tcl). Revision A takes it too since
 # the core Metal5 straps, which left it at -0.731 ns after sizing alone at global route.
 export GRT_SETUP_BUFFERING = 1
-# Rebuffer chains of this length or more after the buffering repair (flow/scripts/grt.tcl): revision
-# B removes all, revision A those on a failing path.
+# Rebuffer chains of this length or more after the buffering repair (flow/scripts/grt.tcl): both
+# revisions remove those on a failing path (all, failing or none).
 export GRT_REBUFFER_CHAIN = 4
 export GRT_REBUFFER_CHAIN_RULE = failing
-export REVB_GRT_REBUFFER_CHAIN_RULE = all
 export GRT_ANTENNA_ITERATIONS = 5
 export GRT_ANTENNA_MARGIN = 10
 

@@ -212,17 +212,17 @@ if {$::env(GRT_SETUP_BUFFERING)} {
   repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
 
   # Buffering can string dozens of single-fanout rebuffer cells on one path, which pass inside the
-  # repair and fail once rerouted. Chains of GRT_REBUFFER_CHAIN or more cells are removed here, inside
-  # the repair, and their paths sized: on revision B all of them (run 16: 40 buf_1 on the line_u
-  # path, -0.640 ns, and -0.007 ns without them), on revision A those whose last cell has negative
-  # slack here. Revision A's 39-cell chain on a passing side path keeps a long load off the solver's
-  # result path (run 16: -0.186 ns with it, -1.461 ns without), and in the trial build of release
-  # 1.3 a 28-cell buf_1 chain on the solver's result path read -0.048 ns here and -1.066 ns once
-  # rerouted, where it took 3.9 ns of the path.
+  # repair and fail once rerouted. Chains of GRT_REBUFFER_CHAIN or more cells whose last cell has
+  # negative slack here, inside the repair, are removed and their paths sized. On release 1.3's
+  # trial build, revision A's 28-cell buf_1 chain on the solver's result path read -0.048 ns here
+  # and -1.066 ns once rerouted, where it took 3.9 ns of the path; its 39-cell chain on a passing
+  # side path keeps a long load off the same result path (run 16: -0.186 ns with it, -1.461 ns
+  # without) and stays. Revision B, which removed all its chains in run 16 (its one 40-cell chain,
+  # -0.640 ns, then -0.007 ns without), read -2.761 ns with all five of its chains removed on the
+  # trial build, so it takes the same rule as revision A.
   file delete [report_path 7_grt_rebuffer_chains.rpt]
   set chains [report_rebuffer_chains $::env(GRT_REBUFFER_CHAIN) "after the buffering repair"]
-  set rule [expr {[info exists ::env(REVISION)] && $::env(REVISION) eq "b" ? $::env(REVB_GRT_REBUFFER_CHAIN_RULE) : \
-    $::env(GRT_REBUFFER_CHAIN_RULE)}]
+  set rule $::env(GRT_REBUFFER_CHAIN_RULE)
   set chained {}
   foreach chain $chains {
     if {$rule eq "all" || ($rule eq "failing" && [get_property [get_pins [lindex $chain end]/X] slack_max] < 0.0)} {

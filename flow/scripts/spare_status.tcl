@@ -5,9 +5,10 @@
 # from their insertion on. The spare flops cannot be: the tree builder stops at a dont_touch flop,
 # and repair stops (RSZ-3006) where it must buffer a net in front of a dont_touch pin, such as a
 # chain input. Placement, once the chains are stitched, and every later stage therefore check the
-# spares after each repair step: a spare that repair resized gets its recorded cell back at once,
-# before any legalization, and the stage stops on a spare that is not FIRM or not where the
-# insertion record (5_place_spares.txt beside the database) puts it.
+# spares after each repair step: a spare that the step resized gets its recorded cell back at once,
+# before any legalization, one that the step left PLACED at its place is set FIRM again, and the
+# stage stops on a spare that is not where the insertion record (5_place_spares.txt beside the
+# database) puts it. The report lists every spare that a step touched.
 
 proc spare_records {} {
   set path [stage_path 5_place_spares.txt]
@@ -50,6 +51,7 @@ proc spares_begin {} {
 proc spares_check {step} {
   set block [ord::get_db_block]
   set restored {}
+  set unfixed {}
   set loose {}
   foreach record $::spare_records {
     lassign $record name master x y orientation
@@ -59,23 +61,32 @@ proc spares_check {step} {
       $inst swapMaster [[ord::get_db] findMaster $master]
     }
     lassign [$inst getLocation] at_x at_y
-    if {[$inst getPlacementStatus] ne "FIRM" || $at_x != $x || $at_y != $y} {
+    if {$at_x != $x || $at_y != $y} {
       lappend loose "$name [$inst getPlacementStatus] at $at_x $at_y"
+    } elseif {[$inst getPlacementStatus] ne "FIRM"} {
+      # repair_antennas sets spare flops PLACED without moving them (run 16, and five on the trial
+      # build's revision B)
+      lappend unfixed "$name [$inst getPlacementStatus]"
+      $inst setPlacementStatus FIRM
     }
   }
-  set line [format "spare status after %s: %d of %d FIRM at their places, %d resized by the step and restored" \
-    $step [expr {[llength $::spare_records] - [llength $loose]}] [llength $::spare_records] [llength $restored]]
+  set line [format "spare status after %s: %d of %d FIRM at their places, %d resized and %d unfixed by the step and restored" \
+    $step [expr {[llength $::spare_records] - [llength $loose]}] [llength $::spare_records] [llength $restored] \
+    [llength $unfixed]]
   puts $line
   set channel [open [report_path ${::stage_name}_spare_status.rpt] a]
   puts $channel $line
   foreach entry $restored {
     puts $channel "  restored from $entry"
   }
+  foreach entry $unfixed {
+    puts $channel "  FIRM again, the step left it $entry at its place"
+  }
   foreach entry $loose {
-    puts $channel "  not FIRM at its place: $entry"
+    puts $channel "  moved: $entry"
   }
   close $channel
   if {[llength $loose]} {
-    error "spares not FIRM at their places after $step: [join [lrange $loose 0 9] {, }]"
+    error "spares moved by $step: [join [lrange $loose 0 9] {, }]"
   }
 }

@@ -299,18 +299,15 @@ $PYTHON_EXE, and the IHP SG13G2 PDK in $PDK_ROOT.
 
 | command | what it does |
 |---|---|
-| `make test` | sign-off checks of the sources: lock, design, bench, coverage and mutants of the base level, and lock, design and bench of the ECO levels on the patched copy |
-| `make ci` | `make test`, placement, the placed-design checks, the simulations, the reset-domain and fit-time checks with their self-tests, and `signoff run --early` on both levels; continuous integration runs this |
-| `make placed` | synthesis, scan, floorplan, power grid and placement into build/carina_lrt |
-| `make cts grt route final gds` | clock tree, global route, detailed route with fill and antenna repair, ECO and GDS of revision A |
+| `make test` | sign-off checks of the sources: lock, design, bench, coverage and mutants |
+| `make ci` | `make test`, placement, the placed-design checks, the simulations, the reset-domain, fit-time and pin-input checks with their self-tests, and `signoff run --early` on both levels; continuous integration runs this |
+| `make placed` | synthesis, scan, floorplan (revision A's pins from flow/pins/carina_lrt_pins.txt), power grid and placement into build/carina_lrt |
+| `make cts grt route final gds` | clock tree, global route, detailed route with fill and antenna repair, ECO and GDS of revision A; every stage from the tree on checks clock slew at typical and the spares after each repair step |
 | `make gds-revb` | the same for revision B, from revision A's netlist and pin positions |
 | `make handoff handoff-revb` | the hand-off views of each level in build/, and `make views` copies LEF, Liberty, pin table and spare table into views/ |
-| `make signoff` | release 1.2: both bases to GDS (rebuilt only where a stage input changed) and compared with eco/base/, the patched copy synthesized, both ECOs with their timing and views, `signoff run --record` on carina_lrt_eco and carina_lrt_revb_eco, the ECO level's testbench run and every check of the project's own; see runs/r17_metal_eco.rst for its times |
-| `make eco-sources eco-synth` | the copy of rtl/, tb/ and tests/cases/ with `eco/*.patch` applied (build/eco), and its synthesis into build/carina_lrt_eco |
-| `make eco eco-revb eco-timing eco-timing-revb` | each revision's metal-only ECO on its base's final database to GDS, and its timing in both modes at three corners |
-| `make base-check base-check-revb base-check-selftest` | each rebuilt base against its record in eco/base/, and the self-test on a moved spare |
-| `make handoff-eco handoff-eco-revb views-eco` | the ECO levels' hand-off views, and their copy into views/carina_lrt_eco and views/carina_lrt_revb_eco |
-| `make check-final-eco check-final-eco-revb scan-sim-final-eco scan-sim-final-eco-revb check-liberty-eco check-liberty-eco-revb` | the finished-layout, spare, scan-shift and Liberty checks on the ECO levels |
+| `make signoff` | both levels to GDS and their views (each stage rebuilt only where its inputs changed), `signoff run --record` on carina_lrt and carina_lrt_revb, the testbench run and every check of the project's own; a failed own check prints a line `OWN CHECK FAILED: name` |
+| `make pin-input` | writes flow/pins/ from release 1.2's pin tables at 81b2b82 (needs the repository's history); never run from a build |
+| `make check-pin-input check-pin-input-revb check-pin-input-selftest` | each level's built pin table against its pin input, and the self-test on a pin moved by one track |
 | `make check-final check-final-revb` | utilization, outline, macros, keep-outs and pin windows of the finished layouts, revision B's pins against revision A's, and every spare cell against its insertion record (flow/check_spares.tcl) |
 | `make check-spares check-spares-selftest` | the spare-cell check on the placed database, and its self-test on a copy with a moved, an untied and a missing spare |
 | `make scan-sim-final scan-sim-final-revb` | scan shift through every chain of each finished netlist |
@@ -318,6 +315,7 @@ $PYTHON_EXE, and the IHP SG13G2 PDK in $PDK_ROOT.
 | `make check-liberty check-liberty-revb` | each corner's Liberty model against the timer on the routed database |
 | `make mutant-proofs` | the proof that control mutant 105 changes no output of peak_search |
 | `make clock-report` | clock insertion delay and skew of core_clk and hclk at slow and fast on both levels |
+| `make base-record base-record-revb` | each level's instance record (flow/base/), for a later metal-only change; `make base-check base-check-revb base-check-selftest` compare a rebuilt base with it (the plan, Levels of a metal-only change) |
 | `make image image-final` | the layout and floorplan pictures in runs/ |
 
 Each flow stage keeps a hash of its inputs and reruns only when their content
