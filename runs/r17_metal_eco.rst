@@ -334,3 +334,30 @@ side by side at seven jobs each.
 
 The record check passed on both levels against runs/signoff.csv. Release 1.2
 is given at 81b2b82 on carina_lrt_eco and carina_lrt_revb_eco.
+
+Rebuild at 81b2b82
+------------------
+
+Release 1.2 is rebuilt by ``make signoff`` at its own commit. That make had not run at 81b2b82
+before, so it ran on 24 December 2026 in a fresh clone of 81b2b82 with an empty build folder
+(a link to a new folder under /var/cache), an empty HOME and TMPDIR=/tmp::
+
+    make -j2 signoff NUM_CORES=7 SIGNOFF_JOBS=7
+
+It started at 21:34 and ended at 00:36 the next day, 3 hours 1 minute, while other builds of
+release 1.3 ran on the same machine. It built both bases from the RTL of 9f9b3a6, which make's base
+compare found equal to eco/base/ on both revisions, ran both ECOs, wrote the ECO levels' views and
+signed them off::
+
+    base check PASS: build/carina_lrt/final.odb matches eco/base/carina_lrt_final.txt
+    base check PASS: build/carina_lrt_revb/final.odb matches eco/base/carina_lrt_revb_final.txt
+    SIGNOFF PASS carina_lrt_eco: 31 passed; not applicable: levels, faults, record
+    SIGNOFF PASS carina_lrt_revb_eco: 31 passed; not applicable: levels, faults, record
+    exit 0
+
+No line of its own-check log reads ``OWN CHECK FAILED``: the base compares and their self-test, the
+spare checks, scan shift through the nine chains of both ECO netlists, the reset simulation and
+reset-domain check, the fit time, check-liberty at three corners and the mutant proof passed, and
+each self-test caught its planted fault. The ECO level's testbench run (lock, design, bench,
+coverage, mutants) passed its five checks. ``--record`` wrote runs/signoff.csv again, and the file
+was unchanged: every recorded figure equals run 17's.
