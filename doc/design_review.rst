@@ -191,7 +191,7 @@ Rows R1 to R5, L1 to L5 and B1 to B4 came from concrete cases worked step by ste
      - A frame start sampled on the edge that ends a clearing pass arms the front end, which reads the enable in its own cycle, but its accumulate permission comes from the edge before, when the pass still ran. With TRACK on, that frame is therefore tagged but not accumulated, and no count shows it. The specification left the case open, and release 1.2 listed it.
      - low
      - Release 1.3 gives arming and accumulation one rule: a frame start arms the front end only if the front end was enabled at the edge before it as well, the edge at which the accumulate permission and the next transform are sampled. The frame start on the edge that ends the pass is then treated as one during the pass (not armed, not tagged, not counted), and the next one arms and, with TRACK on, is accumulated. This rule was chosen over accumulating the edge frame because it keeps every frame-start decision on one registered state, as the staging of the next transform already does, and needs no new path from the sequencer to the front end. The clearing train with TRACK on, written from the interface reference first, failed on release 1.2's RTL (OVERRUN_COUNT 0x6e against 0x6f: the first tagged frame was not accumulated), which is the reason for the RTL change (pixel_frontend).
-     - ``+test=registers`` (clearing_train with TRACK off, and with TRACK on at the end of blanking_sweep) on the RTL, its synthesis and both final netlists
+     - ``+test=registers`` (clearing_train with TRACK off, and with TRACK on at the end of blanking_sweep) on the RTL; on its synthesis and the final netlists by sign-off's gatesim once release 1.3 is signed off
    * - S1
      - A spare flop made dont_touch with its inputs tied fails either way. With a tied clock the chain stitch stops, because the flop has no clock. Added after stitching, it is a scan flop on no chain, and a plain flop breaks full scan. A tied D also makes a flop look like a synchronizer's first stage, which must not end a chain.
      - high
@@ -256,17 +256,17 @@ Rows R1 to R5, L1 to L5 and B1 to B4 came from concrete cases worked step by ste
      - signoff/pending held 14 rows of carina_lrt and carina_lrt_revb (the registers and resets runs, coverage, mutants, gatesim, revision B's clock slew) and check-final-revb. With release 1.2's fixes in rtl/ and tb/ nothing fails under them, and sign-off fails a level on a pending row that matches no failure, so removing them only after the clean run would make both required runs fail.
      - high
      - The rows were removed in the commit that takes the fixes into the sources (c82c252), before the clean run. A row comes back only for a miss that a run shows, with its figure and cause.
-     - run 18: the clean `make signoff` and `signoff run --release` on both levels (runs/r18_all_layer.rst)
+     - the clean `make signoff` and `signoff run --release` on both levels; run 18's clean make stopped before sign-off (runs/r18_all_layer.rst), so no run has judged it yet
    * - F2
      - A base record written from the clean build and compared with the same build passes by construction, and it lists instances only, with no wiring or pins, so it cannot show that a layout is rebuilt exactly.
      - medium
-     - Release 1.3 commits its records (flow/base/) for the next metal-only change and claims nothing from them. The plan (Levels of a metal-only change) says what a record covers and what it does not.
+     - Release 1.3 commits its records (flow/base/) from its clean build, for the next metal-only change, and claims nothing from them; they are not yet written, because that build has not finished. The plan (Levels of a metal-only change) says what a record covers and what it does not.
      - the next metal-only change's base compare
    * - F3
      - With the ECO levels gone, no check holds release 1.2's pins: [[rebuilt]] accepts a recommitted table, the floorplan check tests only sides and windows, and revision B's pin check reads the same committed table, so a moved pin would pass. Release 1.2's tables also differ from the base tables in their header line.
      - high
      - The pin inputs (flow/pins/) are copies of the data lines of release 1.2's tables, written by make pin-input from 81b2b82. Revision A's floorplan places its pins from its input. make signoff compares the data lines of each level's built table with its input (flow/check_pin_table.py) and fails on any difference; the recommit rule never applies to the inputs. The check failed on a copy with one pin moved by one track (its self-test) and on release 1.0's table (93 lines).
-     - ``make check-pin-input``, ``check-pin-input-revb`` and ``check-pin-input-selftest`` in make signoff
+     - ``make check-pin-input``, ``check-pin-input-revb`` and ``check-pin-input-selftest`` in make signoff; the self-test also runs in make ci. The built-table checks have not run yet, because run 18's clean make stopped before the hand-off views
    * - F4
      - The RTL-freeze rows for release 1.2's RTL fix were to keep V8 and V6 as reasons, but V6 changed only the testbench and the interface reference, so one RTL change would be given a false reason.
      - low

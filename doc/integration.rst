@@ -442,7 +442,7 @@ The pins themselves moved in release 1.1. The flow places them after global plac
 Release 1.2
 -----------
 
-Release 1.2 is a change in the metal and via layers of release 1.1's layout (run 16). Every cell, its place and the fill are those of release 1.1 on both revisions, and eco/base/ holds the record that the rebuilt base is compared with. The change uses spare cells and new wiring only. Its views are in views/carina_lrt_eco and views/carina_lrt_revb_eco, beside release 1.1's in views/carina_lrt and views/carina_lrt_revb.
+Release 1.2 is a change in the metal and via layers of release 1.1's layout (run 16), at commit 81b2b82. Every cell, its place and the fill are those of release 1.1 on both revisions, and eco/base/ at that commit holds the record that the rebuilt base is compared with. The change uses spare cells and new wiring only. Its views are in views/carina_lrt_eco and views/carina_lrt_revb_eco at 81b2b82, where `make signoff` rebuilds them; release 1.1's stay in views/carina_lrt and views/carina_lrt_revb.
 
 What changed for the chip since release 1.0:
 
@@ -451,6 +451,23 @@ What changed for the chip since release 1.0:
 * Models. The Liberty models are written again from the changed layouts (views/carina_lrt_eco and views/carina_lrt_revb_eco). Compared table by table with release 1.1's, revision A's values moved by at most 2.6 ps (core_clk's maximum clock tree path at typical). On revision B hclk's maximum clock tree path grew by 0.235 ns at slow, 0.125 ns at typical and 0.064 ns at fast, and the setup and hold constraints of the AHB inputs that reach the seven repaired registers moved with their clock, by up to 0.19 ns at slow (ahb_wdata[29] hold, rise). The chip must time the AHB inputs with release 1.2's models. The comparison was made with a short script that is not part of the repository, on the committed views of run 17.
 * Revision B's hclk. The seven registers of revision B's far hclk leaf (the AHB and bridge flops near x = 450 to 500 um, y = 1,217 to 1,266 um in revision B's die coordinates) are now driven through two spare buf_8 repeaters, which takes their clock slew at the typical corner from 249 ps to 33 ps. Their insertion delay rose from 1.219 to 1.462 ns at slow, 0.783 to 0.909 ns at typical and 0.540 to 0.602 ns at fast (the ECO stage's timing reports, with sign-off's corner factors and without derates). Sign-off's spread of hclk's port registers around their mean at slow went from 0.115 ns to 0.325 ns, within its 0.6 ns. The insertion delays of the other registers are release 1.1's, apart from the small changes of the few clock nets that the ECO's route freed and rerouted (run 17's record lists them).
 * Scan. No spare flop is used, so the chains and their lengths are release 1.1's (see Scan above).
+
+Release 1.3
+-----------
+
+Release 1.3, the next stepping on every layer, is not given yet (runs/r18_all_layer.rst); a chip
+integrates release 1.2. What release 1.3 changes for the chip, once given:
+
+* Pins. None move. Revision A's pins are placed in the floorplan stage from a copy of release 1.2's
+  pin table (flow/pins/), and make signoff fails if a built pin table differs from it.
+* Function. A frame start on the edge that ends a clearing pass, after reset or memory test, is no
+  longer tagged: it is treated as one during the pass, and the next frame start arms the front end
+  and, with TRACK on, is accumulated (review row V9, interface reference, Collisions and ordering).
+  Every other register, port and behaviour is release 1.2's.
+* Models, insertion delays, chain lengths and power come from a new layout and must be taken from
+  release 1.3's views; none has been written, because no clean build of release 1.3 has finished.
+  The clock trees gain repeaters where a leaf lies far from its registers, so insertion delays of
+  those registers will differ from release 1.2's.
 
 Hand-off views
 --------------

@@ -456,7 +456,7 @@ Clock gates (clock_gate around sg13g2_slgcp_1, with scan_en as test enable) stop
 
 Full scan has nine chains, eight on core_clk and one on hclk, balanced in length, each within one domain and none ending on the first stage of a synchronizer. In functional mode scan_en and test_mode are 0. In shift mode scan_en is 1, test_mode is 1 and the resets are inactive.
 
-Clock slew at every clock pin, the memories' included, stays within sign-off's limit of 150 ps at the typical corner. The flow times the typical corner beside slow and fast from the clock tree on. Once the tree is built, every net with a clock pin above 120 ps at typical gets buf_8 repeaters: one beside those pins and more along the wire from the driver, at most 500 um apart. Wires are estimated there at Metal4's values, because the platform's placement estimate gives every wire about four times the resistance of the upper layers that long clock wires take. The clock-tree, global-route and final stages report the worst clock slew at typical after every repair step and stop above 150 ps; the final stage reads it on the extracted layout. In release 1.1 revision B missed the limit at seven hclk registers, 249 ps behind a leaf buffer about 800 um away, which the flow's slow and fast checks never showed.
+Clock slew at every clock pin, the memories' included, stays within sign-off's limit of 150 ps at the typical corner. The flow times the typical corner beside slow and fast from the clock tree on. Once the tree is built, every net with a register or clock-gate clock pin above 120 ps at typical, or more than 500 um from its driver, gets buf_8 repeaters: one beside those pins and more along the wire from the driver, at most 500 um apart. Wires are estimated there at Metal4's values, because the platform's placement estimate gives every wire about four times the resistance of the upper layers that long clock wires take. The memories and the early forward-select registers, whose taps the tree stage chooses for their lead, are left to global route, which gives any clock pin above 135 ps on its own parasitics one repeater beside it (a memory or early register) or a row of them, before its timing repair. Antenna diodes on clock nets have no clock pin and are not read. The clock-tree, global-route and final stages report the worst clock slew at typical after every repair step and stop above 150 ps; the final stage reads it on the extracted layout. In release 1.1 revision B missed the limit at seven hclk registers, 249 ps behind a leaf buffer about 800 um away, which the flow's slow and fast checks never showed.
 
 Resets
 ~~~~~~
@@ -675,7 +675,7 @@ A change is set up on a released base as follows:
 
 The router moves neighbouring wires and clock trunks even when they are FIXED or dont_touch, so metal_route.py reads the edited layout from its DEF in a second database, turns every untouched net into a special net with its shapes as special wires, and routes only the touched nets. A net routed clean in one pass keeps its wiring and is held in later passes; the nets that a violation names are routed again, with the held nets named or lying within ECO_FREE_MARGIN_UM of it on the same layer, which lose their base wiring. The wiring is copied back into the edited database from the routed DEF and compared shape by shape.
 
-A base record lists every instance of a routed database, fill included, with its master, location, orientation and placement status, as a digest for each master and in total, written by flow/base_record.tcl (make base-record and base-record-revb). It holds no wiring, pins or nets, so it shows that the cells of a rebuilt base are where they were, not that its routing is. Each release commits the records of its own clean build as generated files. Release 1.3's records were written from its clean build; compared with that build they show nothing, and the release claims nothing from them. They serve the next metal-only change, which compares its rebuilt base with them.
+A base record lists every instance of a routed database, fill included, with its master, location, orientation and placement status, as a digest for each master and in total, written by flow/base_record.tcl (make base-record and base-record-revb). It holds no wiring, pins or nets, so it shows that the cells of a rebuilt base are where they were, not that its routing is. Each release commits the records of its own clean build as generated files. Release 1.3 writes its records from its own clean build, which has not yet finished (runs/r18_all_layer.rst); compared with that build they show nothing, and the release claims nothing from them. They serve the next metal-only change, which compares its rebuilt base with them.
 
 Release 1.3 made the base respin that release 1.2 could not: the pins are placed from the pin input in the floorplan stage (Pins), the clock tree and every later repair are held to sign-off's clock slew limit at typical (Clocking), the spares stay FIRM through every repair step (Spare cells), and release 1.2's fixes are in the RTL, with revision B's [frozen] logic check against revision A's placed database.
 

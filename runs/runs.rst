@@ -235,6 +235,24 @@ uncertainty. Area is placed standard-cell area without the macros.
      - 0
      - 0 (router), 0 in the kit's main deck
      - 1,517,110
+   * - :doc:`r18_all_layer`, carina_lrt
+     - clean make at 8ebb941; ECO and final by hand
+     - route extraction (clock slew check stopped the make); final in the diagnostic run
+     - -0.203 routed, +0.034 final (flow)
+     - -0.203 routed, 0 final
+     - +0.046 (flow, final)
+     - 0
+     - 0 (router)
+     - 1,507,814 (final, design area less macros)
+   * - :doc:`r18_all_layer`, carina_lrt_revb
+     - clean make at 8ebb941; route extraction and ECO by hand
+     - detailed route; the ECO stopped with a segmentation fault
+     - -1.283 (global route), -0.856 routed
+     - -43.557 routed
+     - +0.010 (routed)
+     - 0
+     - 0 (router)
+     - 1,514,574 (routed, design area less macros)
 
 Hold in runs 2, 3, 4 and 6 is reported before the clock tree and before any
 hold repair, so its negative figures are expected at that stage. The DRC count is the

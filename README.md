@@ -22,78 +22,63 @@ are runs/carina_lrt_final.png and runs/carina_lrt_revb_final.png.
 
 ## Status
 
+Release 1.3, the all-layer stepping, is not given yet, and release 1.2 stays
+the signed-off release (runs/r18_all_layer.rst).
+
+- The sources of release 1.3 are done. Release 1.2's fixes are in rtl/ and tb/
+  (c82c252), and the front end now arms by the same sampled state as its
+  accumulate decision, so that a frame start on the edge that ends a clearing
+  pass is treated as one during the pass (review row V9, interface reference,
+  Collisions and ordering). The clearing train with TRACK on, written first,
+  failed on release 1.2's RTL and passes now. `signoff run --only
+  lock,design,bench,coverage,mutants` at c82c252 passed: 16 of 16 bench items,
+  99.47% lines and 99.09% branches, mutants 30 of 30 and 19 of 20 in control.
+- The flow's base respin is built: revision A's pins come from the pin input
+  (flow/pins/, release 1.2's data lines) in the floorplan stage and no later
+  step moves a pin; the clock-tree, global-route, ECO and extraction stages
+  time the typical corner and stop above sign-off's 150 ps of clock slew, the
+  tree and global route add clock repeaters where needed; every stage from
+  placement on checks the spares after each repair step; global route removes
+  rebuffer chains on a failing path on both revisions.
+- The clean `make signoff` at 8ebb941 (a fresh clone, an empty build folder,
+  00:21 to 02:01 on 25 December 2026) stopped at revision A's route extraction
+  on that stage's own check: 151.4 ps of clock slew at typical at both clock
+  pins of bank 1's lower memory, against 150 ps. Global route had read it
+  below its repair target of 135 ps. Revision B had reached global route at
+  -1.283 ns of setup at slow, on a path through a 45-cell rebuffer chain that
+  passed inside the repair. make exited 2, and neither level reached
+  sign-off. A diagnostic continuation of both revisions past that check is
+  recorded in runs/r18_all_layer.rst; it is not a sign-off.
+- Four earlier clean runs (39be7e8, 0a02810, 7e8dbe5, f0fa299) were stopped in
+  placement or at global route when the trial build showed a fault of the
+  new checks or repairs; runs/r18_all_layer.rst lists each and its change.
+- signoff/pending is empty: the rows of release 1.1's misses were removed with
+  the fixes, and no row has come back, because no sign-off of release 1.3 has
+  run.
+
 Release 1.2 is a metal-only change of release 1.1's layouts on the levels
-carina_lrt_eco and carina_lrt_revb_eco (runs/r17_metal_eco.rst). It fixes the
-fit-edge fault of the register file with spare cells on both revisions (review
-row V8) and repairs revision B's hclk slew with two spare buffers. Every cell,
-its place, the fill and the pins are release 1.1's: sign-off's frozen check and
-goals show no cell added, removed, resized or moved, and the rebuilt bases
-match run 16's instance records in eco/base/. The RTL and test changes are
-patches in eco/ that make applies to a copy.
+carina_lrt_eco and carina_lrt_revb_eco, given at commit 81b2b82
+(runs/r17_metal_eco.rst). Its levels, patches, edits and base records are not
+on main after 1e2ce6b. It is rebuilt by `make signoff` at 81b2b82 in a fresh
+clone with an empty build folder: that make ran on 24 December 2026 (21:34 to
+00:36), matched both bases with their records, gave SIGNOFF PASS on both ECO
+levels (31 checks each) with every own check passing, and exited 0 (run 17,
+Rebuild at 81b2b82). The targets below are its figures.
 
-Release 1.2 is given at commit 81b2b82. Run 17's build folder was started
-empty in a fresh clone of 3884f2e (10:52 to 12:26 the same day, before the
-ECO scripts were finished), which built both bases and matched run 16's
-records exactly; `make signoff` at 409d5e1 on that build rebuilt no base stage,
-ran both ECOs and gave SIGNOFF PASS on both ECO levels (31 checks each), with
-every own check passing. `signoff run --release` at 81b2b82 on the same build
-gave SIGNOFF PASS on both (32 checks each). That make exited 2 only because its
-summary counted the self-tests' planted faults as misses, which 81b2b82 fixes
-in the Makefile; `make signoff` was not run again after that fix.
-runs/r17_metal_eco.rst gives the details. The figures below
-and runs/signoff.csv come from that run.
+Release 1.1 (run 16, spares) was not given. Release 1.0 is commit 74ac324,
+signed off on both levels from run 15 (runs/r15_clean_signoff.rst): a clean
+build of b296f93, `make signoff` at e4b2559 and `signoff run --release` at
+74ac324, three commits with the same stage inputs. `make signoff` at 74ac324
+rebuilds it; it has not been run at that commit itself. It has no spare cells.
 
-- carina_lrt_eco: setup +0.099 ns (slow), hold +0.051 ns (fast), clock slew
-  85.8 ps at typical, 22 nets rerouted, no cell added, removed, resized or moved.
-- carina_lrt_revb_eco: setup +0.107 ns, hold +0.050 ns, clock slew 131.7 ps
-  (249.1 ps in release 1.1), 30 nets rerouted, no cell added, removed, resized
-  or moved.
-
-Release 1.1 added spare cells to both revisions for a later metal-only change
-(the specification, Floorplan, Spare cells). It was not given, for four
-reasons, each of which release 1.2 takes up: two new bench tests failed on the
-frozen RTL (the fit edge, and the short-reset description), revision B missed
-the clock slew limit at seven hclk sinks, one spare flop of revision B had lost
-its FIRM status, and 93 pins had moved from release 1.0's positions. Run 16
-rebuilt both levels from a fresh clone of commit 9f9b3a6 with an empty build
-folder, and `make signoff` at commit ad7409e judged them (runs/r16_spares.rst).
-Run 16's layouts are release 1.2's bases, and its views stay committed in
-views/carina_lrt and views/carina_lrt_revb. The base levels carina_lrt and
-carina_lrt_revb keep their open rows in signoff/pending, as run 16 left them:
-
-- Revision A: SIGNOFF OPEN (26 checks passed), setup +0.099 ns (slow), hold
-  +0.053 ns (fast). Every layout, timing, power, DRC and LVS check passes. The
-  open checks are bench, coverage, mutants and gatesim, from the two bench runs
-  that fail on the RTL (Open).
-- Revision B: SIGNOFF FAIL (26 checks passed), setup +0.098 ns, hold
-  +0.050 ns. The clock check fails on seven hclk sinks at 249 ps of slew at the
-  typical corner (limit 150 ps), and the same four checks are open as on
-  revision A. The frozen check against revision A's placed database passes
-  with the spares.
-- The project's own checks in the same `make signoff` pass except
-  check-final-revb, where one spare flop lost its FIRM status (restored in release 1.2): scan
-  shift through all nine chains of both final netlists, check-final and the
-  spare check on revision A, the four-state reset simulation, the reset-domain
-  check, the fit time, check-liberty on both levels at three corners (within
-  0.8 ps), the mutant proof, and every self-test.
-- `signoff run --release` at d531469 (this run's runs/signoff.csv and the
-  pending list): SIGNOFF FAIL on both levels, because a release counts the
-  open rows as failures. Revision A: 27 passed, failed bench, coverage, mutants and gatesim. Revision
-  B: 27 passed, failed the same four and clocks. Release 1.1 is therefore not
-  given.
-
-Release 1.0 is commit 74ac324, signed off on both levels from run 15
-(runs/r15_clean_signoff.rst). It has no spare cells.
-
-`make ci` runs the sources' sign-off (now also lock, design and bench of the
-ECO level on the patched copy) and the placement side by side on seven
+`make ci` runs the sources' sign-off and the placement side by side on seven
 threads each, then the placed-design checks and the early sign-off of both
-levels. A local `.ci/run` on a fresh
-clone of 7370a21 with an empty HOME passed in 1,279 s on an otherwise idle
-machine (1,022 s before the spares, on 43a09c3). Placement is the longest step.
-The ECO level's lock, design and bench joined `make test` at 7795821. A local
-`.ci/run` on a fresh clone of ba3e0a6 with an empty HOME then passed in about
-1,620 s (19:51 to 20:18, with no other run on the machine).
+levels. A local `.ci/run` on a fresh clone of ba3e0a6 with an empty HOME
+passed in about 1,620 s with the ECO bench (19:51 to 20:18 on 24 December, with
+no other run on the machine), and in 1,279 s on 7370a21 before the ECO levels.
+Without the ECO bench, a local `.ci/run` on a fresh clone of 955c5fd with an
+empty HOME passed in 988 s (02:08 to 02:25 on 25 December 2026), while one
+diagnostic ECO stage of run 18 ran beside it at seven threads.
 
 ## RTL freeze
 
@@ -115,9 +100,11 @@ That is a synthesis setting, not an RTL change.
 
 ## Targets
 
+Release 1.3 has no sign-off figures yet, so the table stays release 1.2's.
 Figures come from run 17, release 1.2's clean `make signoff` on the levels
-carina_lrt_eco and carina_lrt_revb_eco (runs/r17_metal_eco.rst), unless a row
-names another source. Release 1.0's figures (run 15, 74ac324) are given in
+carina_lrt_eco and carina_lrt_revb_eco (runs/r17_metal_eco.rst), whose rebuild
+at 81b2b82 recorded the same figures, unless a row names another source. The
+make targets that the source column names are those of 81b2b82. Release 1.0's figures (run 15, 74ac324) are given in
 parentheses; runs/r15_clean_signoff.rst and runs/r16_spares.rst hold the rest.
 
 | target | specification | revision A | revision B | source |
@@ -132,7 +119,7 @@ parentheses; runs/r15_clean_signoff.rst and runs/r16_spares.rst hold the rest.
 | tagged pixels per cycle | 4 | 4.0 | 4.0 | bench, workload run |
 | fit time, SCAN_LANES = 1 | about 1,400 cycles, at most 1,340 in the plan | 1,284 cycles (FIT_CYCLES read 1,282 in 1.0) | same netlist | `make fit-time-eco` |
 | FFT time per tile | about 11,000 cycles | 10,797 | same netlist | bench |
-| size | about 31,000 cells (62,000 locked) | 73,943 logic cells, 148,063 with buffers and ties (the patched RTL's synthesis) | same netlist | sign-off size |
+| size | about 31,000 cells in the statement of work; the specification's planned size is 73,932 cells with one scan lane (the plan, Units), 62,000 locked | 73,943 logic cells, 148,063 with buffers and ties (the patched RTL's synthesis) | same netlist | sign-off size |
 | spare cells | about 1% of the logic cells, spread over the control logic | 48 groups, 784 logic cells; 8 used by release 1.2 | same list; 10 used | views/*_eco/carina_lrt_spares.txt, `make check-final-eco check-final-eco-revb` |
 | cells, places, fill and pins | kept by a metal-only change | 0 cells added, removed, resized or moved; 22 nets rerouted | 0; 30 nets rerouted | sign-off frozen and goals |
 | outline | about 2:1, 46% utilization; die 4.10 to 4.26 mm2 | 2,878.08 x 1,451.52 um, 4.178 mm2 | 2,878.08 x 1,307.88 um, 3.764 mm2 (3.66 to 3.85) | sign-off goals |
@@ -151,33 +138,38 @@ parentheses; runs/r15_clean_signoff.rst and runs/r16_spares.rst hold the rest.
 ## What is closed and what is open
 
 Closed:
-- Release 1.2's metal-only change (runs/r17_metal_eco.rst, plan: Levels of a
-  metal-only change, review rows E1 to E7). eco/rtl.patch and eco/tb.patch are
-  applied to a copy under build/eco by `make eco-sources`, which `make
-  eco-synth` synthesizes with the base's settings. eco/logic.tcl and
-  eco/hclk_revb.tcl edit each base's final database with the nearest free
-  spares (flow/scripts/metal_eco.tcl, which sets every spare FIRM again and
-  records the spares, pins and nets), flow/scripts/metal_route.py routes only
-  the touched nets with every other net held as special wiring, and
-  flow/scripts/metal_timing.tcl times both modes at three corners, clock slew
-  at typical included. `make base-check base-check-revb` compares each rebuilt
-  base with eco/base/ before the edits, and fails on one spare moved by one
-  site (`make base-check-selftest`).
-- Fit edge (review row V8): the late decision counts the solver's done cycle
-  and FIT_CYCLES counts to the staging edge. The registers run's fit_edges and
-  a blanking sweep across each boundary of the specification's blanking table,
-  with and without a commit, and a train of frame starts through a clearing
-  pass, pass on the patched RTL, its synthesis and both ECO netlists.
-- Short core reset (review row V6): the interface reference (Resets at the
-  ports) now gives both outcomes, and the resets run asserts them.
-- Revision B's hclk slew: 131.7 ps at typical, from 249.1 ps, through two spare
-  buf_8 cells. Hold at fast stays +0.050 ns.
-- Spare flop spare_regs2_1 of revision B is FIRM again, and check-final-eco-revb
-  passes. check_spares checks each used spare against the ECO record, and its
-  self-test also fails on a used spare that the record does not list.
-- Pins are held from release 1.1 on (sign-off frozen pins and pin_order), and
-  doc/integration.rst gives the move from 1.0 to 1.1 and what release 1.2
-  changes for the chip.
+- Release 1.2 is rebuilt by `make signoff` at 81b2b82 from an empty build
+  folder, which exited 0 (review row F5, run 17's section Rebuild at 81b2b82).
+- Release 1.2's fixes are in rtl/ and tb/ (c82c252), with the RTL-freeze rows
+  citing review row V8 alone (row F4). The clearing-pass rule (review row V9):
+  a frame start on the edge that ends a clearing pass is treated as one during
+  the pass, with TRACK on or off; the interface reference gives the case, the
+  clearing train asserts it with TRACK off and, inside the blanking sweep, with
+  TRACK on, and the bench, coverage and mutants pass on the RTL.
+- The release 1.2 ECO levels, eco/, their views and make rules are off main;
+  their make rules are kept in flow/metal_eco.mk, not included, with the
+  metal-only scripts, and the plan (Levels of a metal-only change) says how a
+  change is set up on a released base and what a base record covers (row F2).
+- The base respin in the flow (review rows F1 to F3): the pin input and its
+  check with a self-test (`make check-pin-input check-pin-input-revb
+  check-pin-input-selftest`, seen failing on a pin moved by one track and on
+  release 1.0's table); clock slew at typical checked after every repair step
+  of the clock-tree, global-route, ECO and extraction stages, with repeaters
+  from the tree stage and global route; the spare check after every repair
+  step from placement on; one rebuffer-chain rule for both revisions, from
+  this netlist's paths (runs/r18_all_layer.rst, Rebuffer chains).
+- signoff/pending is empty (row F1).
+- Release 1.2's metal-only change, at 81b2b82 (runs/r17_metal_eco.rst, review
+  rows E1 to E7): the patches applied to a copy, the edits from the nearest
+  free spares, the held-net route, per-corner timing with clock slew at
+  typical, and the base compare with its self-test. It fixed the fit edge
+  (review row V8) with spares and revision B's hclk slew (131.7 ps at typical,
+  from 249.1 ps) with two spare buf_8, described the short core reset (row V6)
+  and restored the FIRM status of revision B's spare flop spare_regs2_1. Its
+  RTL and test changes are now in rtl/ and tb/.
+- Pins are held from release 1.1 on: by sign-off's frozen check in release
+  1.2, and from release 1.3 by the pin input and its check. doc/integration.rst
+  gives the move from 1.0 to 1.1 and what release 1.2 changes for the chip.
 - Spare cells on both revisions (release 1.1). The placement step inserts 48
   groups after global placement and before stitching, from one list of names,
   cells and clocks for both revisions (flow/scripts/spares.tcl). The plan is in
@@ -188,17 +180,17 @@ Closed:
   supplies, and a 300 um reach for every kind), and its self-test fails on a
   moved, an untied and a missing spare. It caught two faults of the first
   placements (no supplies on the dont_touch spares, and tie cells named like
-  their nets), and one miss on run 16, which release 1.2 mends.
+  their nets), and one miss on run 16, which release 1.2 mended.
 - Sign-off's equiv, rtl, structure, crossings, frozen (revision B) and the
   scan shift through all nine chains pass with the spare flops in the chains.
 - Specification (doc/plan.rst, doc/interface.rst, doc/integration.rst) and the
-  design review table (doc/design_review.rst), now with rows V2 to V8 and S1
-  to S5.
+  design review table (doc/design_review.rst), now with rows V2 to V9, S1 to
+  S5, E1 to E7 and F1 to F5.
 - Reference model, case generator and the self-checking testbench with twelve
   runs. The registers run now ends with frame starts at exactly FIT_CYCLES,
   FIT_CYCLES + 1 and FIT_CYCLES + 2 cycles of blanking (tests/cases/fit_edges.hex),
   and the resets run with 10 ns core resets during AHB reads. Both found misses
-  on release 1.1's RTL, which release 1.2 fixes (fit edge) and describes
+  on release 1.1's RTL, which release 1.2 fixed (fit edge) and described
   (short reset).
 - The power grid now has core-wide Metal5 straps (runs/r12_core_metal5_grid.rst).
   At global route they cost 3.2% of Metal5's resource with no overflow. IR drop
@@ -253,34 +245,39 @@ Closed:
 - .gitignore covers build/, as a link or a folder.
 
 Open:
-- The base levels carina_lrt and carina_lrt_revb (release 1.1, run 16) keep
-  their open rows in signoff/pending, because their RTL and testbench stay as
-  they were at 9f9b3a6. They are not released, and release 1.2 is judged on
-  the ECO levels.
-- The base respin list of the plan (Levels of a metal-only change) is not yet
-  built: pins placed from a committed table, the tree's repair held to 150 ps
-  at typical, spare flops kept FIRM through every repair, and the fixes of
-  release 1.2 taken into the RTL with revision B's frozen logic check against
-  revision A's placement.
-- The patched RTL's synthesis keeps two fit_scan flip-flops that the base's
-  synthesis merged with equal ones (148,063 cells against 148,049). Sign-off's
-  equiv proves each ECO netlist equal to it, so the ECO netlists have two
-  fewer flip-flops than files.synth.
-- A frame start on the edge that ends a clearing pass arms the front end but
-  takes its accumulate permission from the cycle before, so the frame is
-  tagged but not accumulated. The specification leaves this case open, and no
-  test asserts it (the clearing train keeps TRACK off for that reason).
-- The ECO route's pin access covers every instance in each pass (about six
-  minutes), so a pass takes 7 to 12 minutes however few nets it routes.
+- Release 1.3 is not signed off. Its clean `make signoff` at 8ebb941 stopped at
+  revision A's route extraction: 151.4 ps of clock slew at typical at both
+  clock pins of u_bank1.u_ram_lo.u_macro (limit 150 ps), whose clock comes from
+  a tap 673 um away that global route read below its 135 ps target. Revision
+  B reached global route at -1.283 ns of setup at slow, on the front end's
+  line_v path through a 45-cell rebuffer chain that passed inside the repair;
+  routed it read -0.856 ns, and the ECO's sizing took it to -0.276 ns before
+  OpenROAD stopped with a segmentation fault in the ECO stage (diagnostic run,
+  runs/r18_all_layer.rst). No rebuffer-chain rule tried leaves revision B
+  clean at global route; keeping buf_1 and buf_2 out of the buffering repair
+  gave -0.296 ns there, and its hold repair then put a 0.98 ns delay cell on an
+  early forward-select register's net. Release 1.2 stays the signed-off
+  release.
+- Release 1.3's views, pin tables and base records (flow/base/) are not
+  written, because no clean build of it has finished; views/ still holds
+  release 1.1's, and `make base-check-selftest` needs flow/base/.
+- At the tree stage the clock slew repair estimates wires at Metal4's values,
+  which underrated the far hclk leaves and memory taps, and it repairs any
+  register more than 500 um from its driver, which also delays three to five
+  single-register nets and one clock gate's branch by two repeaters each.
+- The clock slew checks read only the clock pins of registers, clock gates and
+  memories; the inputs of tree buffers are not checked, as sign-off does not
+  check them.
+- The patched RTL's synthesis kept two fit_scan flip-flops that the base's
+  synthesis merged in release 1.2 (148,063 cells against 148,049); release 1.3
+  synthesizes 73,742 cells without ABC's buffers and 10,171 flops.
 - The grid departs from the specification's layers (Metal5 and TopMetal1).
   The core grid reaches its Metal5 straps through Metal4 straps under the
   TopMetal1 straps, because Metal1 and Metal5 both run horizontally and pdngen
   builds no stack through a grid layer. check-final and check-floorplan
-  expect Metal1, Metal4, Metal5 and TopMetal1, and pass on run 16.
+  expect Metal1, Metal4, Metal5 and TopMetal1.
 - The kit's extra DRC rules are not run (decks.extra_rules = false, as the
   release does above 10,000 cells). On run 9 one ran over two hours.
-- The locked cells limit (62,000) is twice the statement of work's "about
-  31,000 cells". The design fits the locked figure; the two documents disagree.
 - The sign-off's rtl check rests on random cycles for 10 of 33,615 compare
   points (the peak search's widest magnitude sums).
 - The model's solver-end estimate (1,400 cycles) is above the 1,340 budget, so
@@ -289,6 +286,9 @@ Open:
   cannot set SCAN_LANES; its file holds the model's expectations for both.
 - The Liberty models carry no derates or uncertainty, and check-liberty covers
   three arcs per corner (no hold or clock-tree arcs).
+- The ECO route's pin access covers every instance in each pass (about six
+  minutes), so a metal-only pass takes 7 to 12 minutes however few nets it
+  routes.
 
 ## Building and testing
 
