@@ -60,9 +60,18 @@ before the clean run started again from an empty folder:
      - -1.429 ns on bank 1's forwarding path: the tree's repair had put three repeaters between
        bank 1's lower memory and its tap, 666 um away
      - the tree stage leaves the memories and early registers to global route (b8a0bd4)
+   * - global route, revision B
+     - stopped on 192.4 ps at macro_antenna_342/A, an antenna diode beside a memory's clock pin
+     - the slew check reads no cell without an output (f0fa299)
+   * - global route, revision B
+     - -2.761 ns with all five rebuffer chains removed; antenna repair left four spare flops PLACED
+       at their places
+     - both revisions remove only failing chains; the spare check sets such a spare FIRM again
+       and lists it (8ebb941)
 
-The clean runs started at 39be7e8, 0a02810 and 7e8dbe5 were stopped in placement or at global route
-when the trial build showed these findings; none of them is a result of this record.
+The clean runs started at 39be7e8, 0a02810, 7e8dbe5 (with b8a0bd4's change the run was restarted
+at once) and f0fa299 were stopped in placement or at global route when the trial build showed these
+findings; none of them is a result of this record.
 
 Rebuffer chains
 ---------------
