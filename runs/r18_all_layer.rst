@@ -69,8 +69,7 @@ before the clean run started again from an empty folder:
      - both revisions remove only failing chains; the spare check sets such a spare FIRM again
        and lists it (8ebb941)
 
-The clean runs started at 39be7e8, 0a02810, 7e8dbe5 (with b8a0bd4's change the run was restarted
-at once) and f0fa299 were stopped in placement or at global route when the trial build showed these
+The five clean runs started at 39be7e8, 0a02810, 7e8dbe5, b8a0bd4 and f0fa299 were stopped in placement or at global route when the trial build showed these
 findings; none of them is a result of this record.
 
 Rebuffer chains

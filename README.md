@@ -49,7 +49,7 @@ the signed-off release (runs/r18_all_layer.rst).
   passed inside the repair. make exited 2, and neither level reached
   sign-off. A diagnostic continuation of both revisions past that check is
   recorded in runs/r18_all_layer.rst; it is not a sign-off.
-- Four earlier clean runs (39be7e8, 0a02810, 7e8dbe5, f0fa299) were stopped in
+- Five earlier clean runs (39be7e8, 0a02810, 7e8dbe5, b8a0bd4, f0fa299) were stopped in
   placement or at global route when the trial build showed a fault of the
   new checks or repairs; runs/r18_all_layer.rst lists each and its change.
 - signoff/pending is empty: the rows of release 1.1's misses were removed with
