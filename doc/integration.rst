@@ -44,7 +44,7 @@ Every signal pin is a single rectangle on the die edge. North and south pins are
    * - north
      - hclk, hresetn, ahb_*, irq
      - 89
-     - 10 to 563 um east of the north-west corner
+     - 0 to 535.20 um east of the north-west corner
      - 312.48 to 523.68 um
    * - west
      - core_clk, core_rst_n, pix_*
@@ -59,7 +59,7 @@ Every signal pin is a single rectangle on the die edge. North and south pins are
    * - south
      - scan_en, test_mode, scan_in, scan_out
      - 20
-     - 10 to 563 um east of the south-west corner
+     - 0 to 535.20 um east of the south-west corner
      - 12.48 to 523.68 um
 
 The spans are the same in both revisions, because the north, west and east pins keep their distance from the north corners and the south pins keep their x. In revision B every north, west and east pin therefore lies 143.64 um lower in die coordinates than in revision A, and the south pins lie on revision B's south edge.

@@ -195,7 +195,7 @@ The top module is carina_lrt with parameter SCAN_LANES (1 or 2, default 1). Inpu
 Pixel input and tag output
 --------------------------
 
-A group is one cycle with pix_valid = 1. The markers are read only in such a cycle, and cycles with pix_valid = 0 can fall anywhere. A frame can be a single group, which then carries all three markers. The source must keep the line and tile limits of the Carina-LRT specification (Frame limits). Vertical blanking has no lower limit beyond one cycle, and the specification (Vertical blanking and fit time) gives which frame takes the step of a fit when the blanking is short.
+A group is one cycle with pix_valid = 1. The markers are read only in such a cycle, and cycles with pix_valid = 0 can fall anywhere. A frame can be a single group, which then carries all three markers. Each frame ends with its frame-end group before the next frame-start group. A frame start inside an open frame is outside this specification. The source must keep the line and tile limits of the Carina-LRT specification (Frame limits). Vertical blanking has no lower limit beyond one cycle, and the specification (Vertical blanking and fit time) gives which frame takes the step of a fit when the blanking is short.
 
 A group sampled at edge n appears on the tag ports after edge n+4 and is sampled downstream at edge n+5. The latency is five cycles for all groups. tag_data and the three tag markers repeat the input of that group. tag_site and tag_window give each lane's site and window flag.
 
@@ -221,7 +221,7 @@ ERROR uses the two-cycle response (ahb_readyout 0 with ahb_resp 1, then ahb_read
      - 1
    * - ahb_addr[1:0] other than 0
      - 1
-   * - core reset asserted while the transfer is in progress
+   * - core reset of at least the minimum length asserted while the transfer is in progress
      - ERROR from the third or fourth hclk edge after core_rst_n falls
    * - unmapped offset
      - 5 to 7
@@ -230,7 +230,7 @@ ERROR uses the two-cycle response (ahb_readyout 0 with ahb_resp 1, then ahb_read
    * - SHADOW_A to SHADOW_TV written while STATUS.COMMIT_PENDING is 1
      - 5 to 7
 
-A write that is cut short by a core reset may or may not reach the register file, and the reset clears the register in either case.
+A write that is cut short by a core reset of at least the minimum length may or may not reach the register file, and the reset clears the register in either case.
 
 Registers
 ---------
@@ -451,7 +451,7 @@ STATUS
      - 1 while
    * - 0
      - ARMED
-     - the front end is armed
+     - the front end is armed, from the frame start that arms it until the front end is disabled. A frame end does not clear it
    * - 1
      - CLEARING
      - a clearing pass runs
@@ -524,7 +524,7 @@ Multi-word values are read one word per transfer. A frame start or a solver end 
 Transform staging
 ~~~~~~~~~~~~~~~~~
 
-The host writes SHADOW_A to SHADOW_TV and then writes COMMIT, which sets COMMIT_PENDING. While COMMIT_PENDING is 1 the shadow words hold the committed set. A write to any of them is answered with ERROR and leaves the word unchanged, so the host waits for COMMIT_PENDING = 0 before it writes the next set. A solver run that ends ok with APPLY = 1 stages its result and sets STAGED. Each frame start loads, in order of priority, the shadow transform if a commit is pending, else the staged result, else the active transform again. The load takes place at the edge that samples the frame-start group, and the loaded transform is shown in ACTIVE from then on.
+The host writes SHADOW_A to SHADOW_TV and then writes COMMIT, which sets COMMIT_PENDING. While COMMIT_PENDING is 1 the shadow words hold the committed set. A write to any of them is answered with ERROR and leaves the word unchanged, so the host waits for COMMIT_PENDING = 0 before it writes the next set. A solver run that ends ok with APPLY = 1 stages its result and sets STAGED. A result staged while another waits replaces it, and the replaced result is not counted in DISCARD_COUNT. Each frame start loads, in order of priority, the shadow transform if a commit is pending, else the staged result, else the active transform again. The load takes place at the edge that samples the frame-start group, and the loaded transform is shown in ACTIVE from then on.
 
 A COMMIT write sets COMMIT_PENDING at the edge after its access in the core, and a solver result is staged at the edge after the solver's done pulse. A frame start consumes only the commit and the staged result that were present before its loading edge, and clears COMMIT_PENDING and STAGED for them. A commit or a result that arrives at the loading edge or later stays pending for the next frame start. This covers a done pulse in the cycle just before the loading edge and one in the cycle just after it, which is the cycle of the frame start itself.
 
@@ -597,15 +597,17 @@ Collisions and ordering
    * - frame start on the edge that ends a clearing pass
      - as during the pass, with TRACK on or off: not armed, not tagged, not counted. The next frame start arms the front end and, with TRACK on, is accumulated
    * - frame start after the frame-end group of an accumulated frame, until its scan ends
-     - tagged, not accumulated, OVERRUN_COUNT counts it
+     - tagged, not accumulated, OVERRUN_COUNT counts it. With TRACK 0 such a frame start is tagged and not counted
    * - frame start while only the solver runs
-     - tagged and accumulated, LATE_COUNT counts it, its step applies one frame later
+     - tagged and accumulated, LATE_COUNT counts it, its step applies one frame later. With TRACK 0 such a frame start is tagged and not counted
    * - fit scan ends while the solver runs
      - the sums are discarded, OVERRUN_COUNT counts it
    * - MEM_CMD and a running engine
      - cannot meet, MEM_CMD is answered ERROR unless MEMTEST is 1, which stops the engine
    * - FFT_ARM while a tile is in capture, FFT or peak search
      - ignored
+   * - FFT_ARM write near a frame start
+     - the capture takes that frame or the next
    * - TILE write while FFT_BUSY is 1
      - the tile being captured is undefined
    * - SLIP_TOL or PEAK_RADIUS write while FFT_BUSY is 1
@@ -632,9 +634,10 @@ While hresetn is low, the slave drives ahb_readyout = 1, ahb_resp = OKAY, ahb_rd
 
 An interrupt raised before a core reset falls within three hclk edges of its assertion, because the reset clears IRQ_STATUS.
 
-A core reset shorter than the 60 ns minimum is outside this specification. It clears the core logic and the bridge's core half, but core-ready can stay high, because the core-ready synchronizer may never sample core_rst_n low. After the pulse the core half serves a request only once it has seen the request line low, so a transfer in progress ends in one of two ways:
+A core reset shorter than the 60 ns minimum is outside this specification. It clears the core logic and the bridge's core half, but core-ready can stay high, because the core-ready synchronizer may never sample core_rst_n low. After the pulse the core half serves a request only once it has seen the request line low, so a transfer in progress ends in one of three ways:
 
 * A transfer whose request rose before the core half saw the line low is never answered. ahb_readyout stays 0 until hresetn is asserted or core_rst_n is held low for at least 60 ns, which ends the transfer with ERROR.
 * A transfer whose request rises later is served like any other, by the register file as the reset left it. This can happen to a transfer that directly follows another one, because its request waits until the acknowledge of the one before has fallen. A read of GAIN then returns its reset value 0x2000 with OKAY, and a write takes effect after the reset.
+* A transfer whose request rises after the core half has left reset but before core-ready falls is answered with ERROR, and its access may still be made. A SLIP_TOL write whose address phase meets a core_rst_n pulse of 8 to 18 ns is answered so, and SLIP_TOL then reads the written value.
 
-In both cases an access reaches the register file whole and at most once, and never while the core half is in reset.
+In each case an access reaches the register file whole and at most once, and never while the core half is in reset.

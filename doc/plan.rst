@@ -344,7 +344,7 @@ Lines
 
 A line holds at most 4,096 pixels and a frame at most 4,096 lines. Both limits follow from the 12-bit tile origin and from the error bound above.
 
-Line-start groups must be at least 16 cycles apart, which is a 64-pixel line when pix_valid has no gaps. The limit comes from tile capture. A tile row brings 16 words, and the tile buffer takes one word a cycle, so with lines of L cycles the staging buffer grows by 16 - L words a row. At 16 cycles or more it peaks at 9 words in each row.
+Line-start groups must be at least 16 cycles apart, which is a 64-pixel line when pix_valid has no gaps. The limit comes from tile capture. A tile row brings 16 words, and the tile buffer takes one word a cycle, so with lines of L cycles the staging buffer grows by 16 - L words a row. At 16 cycles or more it peaks at 9 words in each row. The limit holds within a frame. A frame-start group may follow the frame-end group after any blanking.
 
 Vertical blanking and fit time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -450,7 +450,7 @@ Clocking and resets
      - 40 ns (25 MHz)
      - north
 
-The clocks are asynchronous. Only cdc_bridge (request and acknowledge), the interrupt synchronizer and the core-ready synchronizer cross between them. The bridge's holding registers (address, write data and direction, read data and error) have no reset and are held stable under the handshake. They are constrained with a maximum delay of one core_clk period, without clock skew, instead of a false path.
+The clocks are asynchronous. Either clock may run slower than its rated frequency in the table, as long as four core_clk periods are shorter than three hclk periods. Only cdc_bridge (request and acknowledge), the interrupt synchronizer and the core-ready synchronizer cross between them. The bridge's holding registers (address, write data and direction, read data and error) have no reset and are held stable under the handshake. They are constrained with a maximum delay of one core_clk period, without clock skew, instead of a false path.
 
 Clock gates (clock_gate around sg13g2_slgcp_1, with scan_en as test enable) stop tile_fft, peak_search, each fit_scan and fit_solver when idle, and the host-written control registers of the register file between writes. A gated unit raises clock_request whenever it needs the next edge, including the edge that clears its own pulse outputs. The gate opens on start or clock_request, and for tile_fft also during memory test access. Registers that hardware updates (status, counters, interrupt status, the staged and active transforms, peak results and memory read data) are on the free clock or behind a gate that opens on every update.
 
@@ -490,7 +490,7 @@ A core reset alone clears the front end, the tag pipe, the fit, the tile engine,
 
 An AHB reset (hresetn) alone clears the AHB slave, the interrupt synchronizer, the core-ready synchronizer and the bridge's hclk half. The core keeps tagging, accumulating and fitting, and its registers keep their values. While hresetn is low the slave drives HREADYOUT high and OKAY and passes nothing to the core. The core half sees the request fall through its synchronizer and completes the handshake on core_clk. An access that was crossing the bridge therefore reaches the register file whole and at most once, or not at all. After hresetn rises, transfers are answered with ERROR until the bridge's hclk half leaves reset. Each input of the block is ignored while the logic behind it is in reset.
 
-Each reset input must stay low for at least 3 hclk periods (60 ns). Assertion is asynchronous within the reset's own domain, so every flip-flop with a reset there clears within the reset tree's delay, and the pipelines' valid bits clear with it. Pure data registers without reset are written before their valid bit is set again. A two-stage synchronizer shows a change on the second edge of its clock, or on the third if the first edge falls in the set-up window. Core-ready therefore falls within 3 x 20 = 60 ns of core_rst_n falling, before a reset of minimum length ends, and the hclk half drops its request one edge later, within 80 ns. The last request it can raise before that rises within 60 ns. On release the core half leaves reset at least 2 x 8.333 = 16.7 ns after core_rst_n rises. Its first sample of the request line therefore follows the last stale request, which it refuses until it sees the line low. It sees the line low within 4 x 8.333 = 33 ns of the release, while the first new request rises on the fourth hclk edge at the earliest, more than 60 ns after the release. This order needs four core_clk periods to be shorter than three hclk periods, which holds at the clocks above. An hresetn of any length drops the request at once and keeps it low until core-ready is back, at least four hclk edges after hresetn rises, so the core half has finished or dropped the crossing access long before a new request.
+Each reset input must stay low for at least 60 ns and at least three hclk periods. Assertion is asynchronous within the reset's own domain, so every flip-flop with a reset there clears within the reset tree's delay, and the pipelines' valid bits clear with it. Pure data registers without reset are written before their valid bit is set again. A two-stage synchronizer shows a change on the second edge of its clock, or on the third if the first edge falls in the set-up window. Core-ready therefore falls within three hclk periods (60 ns at 50 MHz) of core_rst_n falling, before a reset of minimum length ends, and the hclk half drops its request one edge later, within 80 ns. The last request it can raise before that rises within 60 ns. On release the core half leaves reset on the second core_clk edge after core_rst_n rises, more than one core_clk period (8.3 ns) after the rise, because the first edge can follow the rise at once. Its first sample of the request line therefore follows the last stale request, which it refuses until it sees the line low. It sees the line low within 4 x 8.333 = 33 ns of the release, while the first new request rises on the fourth hclk edge at the earliest, more than 60 ns after the release. This order is why four core_clk periods must be shorter than three hclk periods. An hresetn of any length drops the request at once and keeps it low until core-ready is back, at least four hclk edges after hresetn rises, so the core half has finished or dropped the crossing access long before a new request.
 
 Floorplan
 ---------
@@ -575,7 +575,7 @@ Pins
    * - north
      - hclk, hresetn, ahb_*, irq
      - 89
-     - 10 to 563 um from the north-west corner
+     - 0 to 535.20 um from the north-west corner
    * - west
      - core_clk, core_rst_n, pix_*
      - 70
@@ -587,9 +587,9 @@ Pins
    * - south
      - scan_en, test_mode, scan_in, scan_out
      - 20
-     - 10 to 563 um from the south-west corner
+     - 0 to 535.20 um from the south-west corner
 
-West and east pins must lie in the northern four fifths of their edges in both revisions, which is 1,191 um in revision A and 1,074 um in revision B. Both windows end 830 um below the north corners. West pins face the band between the macro rows, below the north row's pin halo, which ends 11.34 + 219.77 + 40 = 271.1 um below the north edge. East pins must pass between the tile buffer's pin halo, which ends 11.34 + 191.34 + 40 = 242.7 um below the north edge, and the north halo of FFT bank 1 in its revision B place, which lies 1,342.66 - (11.34 + 191.34 + 80 + 191.34 + 10) = 858.6 um below it. In revision A the east window runs from die y 659 to 1,247 um, so the 112 east pins get about 588 um, 5.2 um apart. The north and south pins lie west of the macro rows' halos, which start 553 um from the west core edge.
+West and east pins must lie in the northern four fifths of their edges in both revisions, which is 1,191 um in revision A and 1,074 um in revision B. Both windows end 830 um below the north corners. West pins face the band between the macro rows, below the north row's pin halo, which ends 11.34 + 219.77 + 40 = 271.1 um below the north edge. East pins must pass between the tile buffer's pin halo, which ends 11.34 + 191.34 + 40 = 242.7 um below the north edge, and the north halo of FFT bank 1 in its revision B place, which lies 1,342.66 - (11.34 + 191.34 + 80 + 191.34 + 10) = 858.6 um below it. In revision A the east window runs from die y 659 to 1,247 um, so the 112 east pins get about 588 um, 5.2 um apart. The north and south pins lie west of the macro rows, which start at core x 525.12 um, 535.20 um from the west die edge. Their 10 um halos start at core x 515.12 um.
 
 From release 1.3 the pins no longer follow placement. Revision A's pins are placed in the floorplan stage, before global placement, by name from its pin input, flow/pins/carina_lrt_pins.txt: a committed copy of the data lines of release 1.2's pin table, which make pin-input writes from that release's commit, 81b2b82. The floorplan stops if the die differs from the table's outline, if a port has no line or a line names no port. No later step places a pin. Revision B keeps its own method: its floorplan takes revision A's pins from revision A's placed database, the north, west and east pins at revision A's positions moved down with the north edge, and the south pins on its own south edge. make signoff compares the data lines of each level's built pin table with its pin input (flow/pins/carina_lrt_pins.txt and flow/pins/carina_lrt_revb_pins.txt) and fails on any difference. A pin input is never rewritten from a build: a difference is a miss, to be found at its cause.
 
