@@ -456,7 +456,7 @@ Clock gates (clock_gate around sg13g2_slgcp_1, with scan_en as test enable) stop
 
 Full scan has nine chains, eight on core_clk and one on hclk, balanced in length, each within one domain and none ending on the first stage of a synchronizer. In functional mode scan_en and test_mode are 0. In shift mode scan_en is 1, test_mode is 1 and the resets are inactive.
 
-Clock slew at every clock pin, the memories' included, stays within sign-off's limit of 150 ps at the typical corner. The flow times the typical corner beside slow and fast from the clock tree on. Once the tree is built, every net with a register or clock-gate clock pin above 120 ps at typical, or more than 500 um from its driver, gets buf_8 repeaters: one beside those pins and more along the wire from the driver, at most 500 um apart. Wires are estimated there at Metal4's values, because the platform's placement estimate gives every wire about four times the resistance of the upper layers that long clock wires take. The memories and the early forward-select registers, whose taps the tree stage chooses for their lead, are left to global route, which gives any clock pin above 135 ps on its own parasitics one repeater beside it (a memory or early register) or a row of them, before its timing repair. Antenna diodes on clock nets have no clock pin and are not read. The clock-tree, global-route and final stages report the worst clock slew at typical after every repair step and stop above 150 ps; the final stage reads it on the extracted layout. In release 1.1 revision B missed the limit at seven hclk registers, 249 ps behind a leaf buffer about 800 um away, which the flow's slow and fast checks never showed.
+Clock slew at every clock pin, the memories' included, stays within sign-off's limit of 150 ps at the typical corner. The flow times the typical corner beside slow and fast from the clock tree on. Once the tree is built, every net with a register or clock-gate clock pin above 120 ps at typical, or more than 500 um from its driver, gets buf_8 repeaters: one beside those pins and more along the wire from the driver, at most 500 um apart. Wires are estimated there at Metal4's values, because the platform's placement estimate gives every wire about four times the resistance of the upper layers that long clock wires take. The memories and the early forward-select registers, whose taps the tree stage chooses for their lead, are left to global route. Before its timing repair, global route gives every clock pin above 120 ps on its own parasitics a row of repeaters, or one beside it for a memory or an early register, which also gets one when its tap lies more than 500 um away. It repeats this until a round adds nothing, because global-route parasitics read lower than extraction's. Distances are taken between pins, not cell origins, because a memory's clock pins lie hundreds of microns from its origin. Antenna diodes on clock nets have no clock pin and are not read. The clock-tree, global-route and final stages report the worst clock slew at typical after every repair step and stop above 150 ps; the final stage reads it on the extracted layout. In release 1.1 revision B missed the limit at seven hclk registers, 249 ps behind a leaf buffer about 800 um away, which the flow's slow and fast checks never showed.
 
 Resets
 ~~~~~~

@@ -112,8 +112,10 @@ export CLOCK_SLEW_TARGET_NS = 0.120
 export CLOCK_SLEW_LAYER = Metal4
 export CLOCK_REPEATER_CELL = sg13g2_buf_8
 export CLOCK_REPEATER_DISTANCE_UM = 500
-# Global route repairs once more, on its own parasitics, to this target.
-export CLOCK_SLEW_TARGET_GRT_NS = 0.135
+# Global route repairs once more, on its own parasitics, to this target. Its parasitics read lower
+# than extraction's: bank 1's lower memory passed 135 ps there on release 1.3's first clean run and
+# read 151.4 ps once extracted.
+export CLOCK_SLEW_TARGET_GRT_NS = 0.120
 # Setup reads about 0.6 ns worse at global route than after the tree, and repair there is slow,
 # so the tree stage repairs to a margin.
 export SETUP_SLACK_MARGIN = 0.15
@@ -128,6 +130,8 @@ export GRT_SETUP_MARGIN = 0.05
 # Setup repair with buffers after the sizing (flow/scripts/grt.tcl). Revision A takes it too since
 # the core Metal5 straps, which left it at -0.731 ns after sizing alone at global route.
 export GRT_SETUP_BUFFERING = 1
+# cells kept out of that buffering repair (flow/scripts/grt.tcl)
+export GRT_BUFFERING_DONT_USE = sg13g2_buf_1 sg13g2_buf_2
 # Rebuffer chains of this length or more after the buffering repair (flow/scripts/grt.tcl): both
 # revisions remove those on a failing path (all, failing or none).
 export GRT_REBUFFER_CHAIN = 4

@@ -152,10 +152,21 @@ proc clock_slew_own_tap {inst} {
   return 0
 }
 
-# With by_distance 0, as at global route, only the slew counts, and a memory or early register gets
-# one repeater beside it, which costs its lead the least. With rounds 1 the caller legalizes,
-# routes and estimates.
-proc clock_slew_repair {target_ns {by_distance 1} {rounds 4}} {
+# the middle of a pin's shapes in database units, because a memory's origin lies hundreds of microns
+# from its clock pins
+proc clock_slew_pin_place {pin} {
+  set box [$pin getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# At the tree stage the distance or the slew of a register or clock-gate pin calls for repeaters,
+# and the memories and early registers are left alone. At global route ("route") the slew alone
+# counts for those pins, and a memory or early register gets one repeater beside it, which costs
+# its lead the least, when its pin is above the target or farther than the distance from its tap.
+# The distance catches what the global-route parasitics underrate: on release 1.3's first clean run
+# bank 1's lower memory, 673 um from its tap, read below 135 ps there and 151.4 ps once extracted.
+# With rounds 1 the caller legalizes, routes and estimates.
+proc clock_slew_repair {target_ns stage {rounds 4}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set step_um $::env(CLOCK_REPEATER_DISTANCE_UM)
@@ -167,25 +178,24 @@ proc clock_slew_repair {target_ns {by_distance 1} {rounds 4}} {
     set scene [sta::find_scene typ]
     set nets [dict create]
     foreach pin [clock_slew_loads] {
-      set far 0
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-      if {$by_distance && $driver ne "NULL" && ![clock_slew_own_tap $inst]} {
-        lassign [[$driver getInst] getLocation] driver_x driver_y
-        lassign [$inst getLocation] x y
-        set far [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > $step_um}]
-      }
-      # At the tree stage the memories and early registers are left to global route, which gives
-      # them a single repeater only if its own parasitics need one.
-      if {$by_distance && [clock_slew_own_tap $inst]} {
+      set db_pin [sta::sta_to_db_pin $pin]
+      set own [clock_slew_own_tap [$db_pin getInst]]
+      if {$stage eq "tree" && $own} {
         continue
+      }
+      set far 0
+      set driver [[$db_pin getNet] getFirstOutput]
+      if {$driver ne "NULL" && ($stage eq "tree" || $own)} {
+        lassign [clock_slew_pin_place $driver] driver_x driver_y
+        lassign [clock_slew_pin_place $db_pin] x y
+        set far [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > $step_um}]
       }
       if {$far || [clock_slew_at $pin $scene] > $target_ns} {
         dict lappend nets [get_full_name [get_nets -of_objects $pin]] $pin
       }
     }
-    puts [format "clock slew repair round %d: %d nets with clock pins above %.0f ps at typical%s" $round [dict size $nets] \
-      [expr {$target_ns * 1000}] [expr {$by_distance ? [format " or over %.0f um from their driver" $step_um] : ""}]]
+    puts [format "clock slew repair round %d: %d nets with clock pins above %.0f ps at typical or over %.0f um from their driver" \
+      $round [dict size $nets] [expr {$target_ns * 1000}] $step_um]
     if {![dict size $nets]} {
       break
     }
@@ -193,7 +203,7 @@ proc clock_slew_repair {target_ns {by_distance 1} {rounds 4}} {
       set net [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]]
       set driver [$net getFirstOutput]
       if {$driver ne "NULL"} {
-        lassign [[$driver getInst] getLocation] from_x from_y
+        lassign [clock_slew_pin_place $driver] from_x from_y
       } else {
         set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
         set from_x [$box xMin]
@@ -202,7 +212,7 @@ proc clock_slew_repair {target_ns {by_distance 1} {rounds 4}} {
       set sum_x 0.0
       set sum_y 0.0
       foreach pin $pins {
-        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+        lassign [clock_slew_pin_place [sta::sta_to_db_pin $pin]] x y
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
       }
@@ -210,7 +220,7 @@ proc clock_slew_repair {target_ns {by_distance 1} {rounds 4}} {
       set to_y [expr {$sum_y / [llength $pins]}]
       set length [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / $dbu}]
       set count [expr {max(1, int(ceil($length / $step_um)))}]
-      if {!$by_distance && [clock_slew_own_tap [sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]]]} {
+      if {$stage eq "route" && [clock_slew_own_tap [[sta::sta_to_db_pin [lindex $pins 0]] getInst]]} {
         set count 1
       }
       # from the loads back toward the driver, each repeater driving the one before

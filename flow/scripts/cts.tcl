@@ -199,7 +199,7 @@ estimate_parasitics -placement
 
 # sign-off's clock slew limit at typical, on the tree as built, before any repair
 clock_slew_placement {
-  clock_slew_repair $::env(CLOCK_SLEW_TARGET_NS)
+  clock_slew_repair $::env(CLOCK_SLEW_TARGET_NS) tree
   clock_slew_check "the tree"
 }
 

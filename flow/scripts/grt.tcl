@@ -118,16 +118,23 @@ puts "global route overflow $overflow in [dict size $tiles] tiles"
 # sign-off's clock slew limit on global-route parasitics
 # The tree stage's estimate underrates some long clock wires: the trial build's revision A passed
 # it at 109 ps and read 163 ps here at FFT bank 1's clock pin, 600 um from the root buffer of its
-# gated clock. Clock pins above CLOCK_SLEW_TARGET_GRT_NS get repeaters here, before any timing
-# repair at this stage, in one incremental route.
-estimate_parasitics -global_routing
-global_route -start_incremental
-set repeaters [clock_slew_repair $::env(CLOCK_SLEW_TARGET_GRT_NS) 0 1]
-detailed_placement
-foreach inst $::clock_repeaters {
-  $inst setPlacementStatus FIRM
+# gated clock. Clock pins above CLOCK_SLEW_TARGET_GRT_NS, and memories and early registers far from
+# their taps, get repeaters here before any timing repair, each round in one incremental route,
+# until a round finds nothing more. A repeater changes the slew of the pins beside it: on release
+# 1.3's first clean run, FFT bank 0 rose to 141.4 ps after a single round.
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  set repeaters [clock_slew_repair $::env(CLOCK_SLEW_TARGET_GRT_NS) route 1]
+  detailed_placement
+  foreach inst $::clock_repeaters {
+    $inst setPlacementStatus FIRM
+  }
+  global_route -end_incremental -allow_congestion
+  if {$repeaters == 0} {
+    break
+  }
 }
-global_route -end_incremental -allow_congestion
 after_repair "global route"
 estimate_parasitics -global_routing
 report_clock_skew -setup -digits 3 > [report_path 7_grt_skew.rpt]
@@ -209,6 +216,11 @@ after_repair "setup sizing"
 # by sizing left -0.756 ns and -45 ns of TNS on wire-heavy paths, and with buffers -0.182 and -0.585.
 if {$::env(GRT_SETUP_BUFFERING)} {
   global_route -start_incremental
+  # The smallest buffers are kept out of this repair, because its rebuffer chains of buf_1 and
+  # buf_2 pass inside it and fail once rerouted: on release 1.3's first clean run revision B read
+  # +0.072 ns inside the repair and -1.283 ns after it, through a 45-cell chain. Hold repair below
+  # has them back.
+  set_dont_use $::env(GRT_BUFFERING_DONT_USE)
   repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
 
   # Buffering can string dozens of single-fanout rebuffer cells on one path, which pass inside the
@@ -237,6 +249,7 @@ if {$::env(GRT_SETUP_BUFFERING)} {
     repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_buffering
     report_rebuffer_chains $::env(GRT_REBUFFER_CHAIN) "after removal and sizing"
   }
+  unset_dont_use $::env(GRT_BUFFERING_DONT_USE)
   detailed_placement
   global_route -end_incremental -allow_congestion
   after_repair "setup buffering"
