@@ -376,8 +376,8 @@ module carina_lrt #(
   logic                    scan_start;
   logic                    scan_accumulate;
   logic [23:0]             threshold;
+  logic                    engine_abort;
   logic [SCAN_LANES-1:0]   lane_request;
-  logic [SCAN_LANES-1:0]   lane_busy;
   logic [SCAN_LANES-1:0]   lane_done;
   logic [SCAN_LANES-1:0]   lane_clr0_valid;
   logic [SCAN_LANES-1:0]   lane_clr1_valid;
@@ -410,10 +410,11 @@ module carina_lrt #(
       .clk           (scan_clk[lane]),
       .rst_n         (core_rst_sync_n),
       .start         (scan_start),
+      .abort         (engine_abort),
       .accumulate    (scan_accumulate),
       .threshold     (threshold),
       .clock_request (lane_request[lane]),
-      .busy          (lane_busy[lane]),
+      .busy          (),
       .done          (lane_done[lane]),
       .clr0_valid    (lane_clr0_valid[lane]),
       .clr0_addr     (lane_clr0_addr[9*lane +: 9]),
@@ -443,7 +444,6 @@ module carina_lrt #(
   logic [8:0]  clr0_addr_any;
   logic [8:0]  clr1_addr_any;
   logic [10:0] sat_count;
-  logic        scan_busy;
   logic        scan_done;
   logic [SCAN_LANES-1:0] lane_finished;
 
@@ -462,14 +462,13 @@ module carina_lrt #(
   assign clr1_valid = |lane_clr1_valid;
   assign clr0_addr  = clr0_addr_any;
   assign clr1_addr  = clr1_addr_any;
-  assign scan_busy  = |lane_busy;
 
   // hold a lane's done until the last lane finishes, so lanes that end apart cannot leave the
   // sequencer waiting in SCAN
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       lane_finished <= '0;
-    end else if (scan_done) begin
+    end else if (scan_done || engine_abort) begin
       lane_finished <= '0;
     end else begin
       lane_finished <= lane_finished | lane_done;
@@ -503,6 +502,7 @@ module carina_lrt #(
     .clk           (solver_clk),
     .rst_n         (core_rst_sync_n),
     .start         (solver_start),
+    .abort         (engine_abort),
     .base_load     (solver_base_load),
     .base_xf       (xf_active),
     .gain          (gain),
@@ -543,6 +543,7 @@ module carina_lrt #(
     .rst_n          (core_rst_sync_n),
     .scan_en        (scan_en),
     .arm            (tile_arm),
+    .abort          (engine_abort),
     .origin_x       (tile_x),
     .origin_y       (tile_y),
     .s4_valid       (s4_valid),
@@ -563,7 +564,6 @@ module carina_lrt #(
 
   // tile fft
   logic        fft_start;
-  logic        engine_abort;
   logic        fft_request;
   logic        fft_busy;
   logic        fft_done;
@@ -683,7 +683,6 @@ module carina_lrt #(
     .scan_start       (scan_start),
     .scan_accumulate  (scan_accumulate),
     .threshold        (threshold),
-    .scan_busy        (scan_busy),
     .scan_done        (scan_done),
     .sat_count        (sat_count),
     .solver_start     (solver_start),

@@ -5,6 +5,7 @@ module fit_scan #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        start,
+  input  logic        abort,
   input  logic        accumulate,
   input  logic [23:0] threshold,
   output logic        clock_request,
@@ -85,6 +86,8 @@ module fit_scan #(
       issue_count <= '0;
       scan_accumulate <= 1'b0;
       scan_threshold <= '0;
+    end else if (abort) begin
+      issuing <= 1'b0;
     end else if (start && !busy) begin
       issuing <= 1'b1;
       issue_count <= '0;
@@ -101,8 +104,8 @@ module fit_scan #(
       clr0_valid <= 1'b0;
       clr1_valid <= 1'b0;
     end else begin
-      clr0_valid <= USE_BANK0 && issuing && !issue_bank;
-      clr1_valid <= USE_BANK1 && issuing && issue_bank;
+      clr0_valid <= USE_BANK0 && issuing && !issue_bank && !abort;
+      clr1_valid <= USE_BANK1 && issuing && issue_bank && !abort;
     end
   end
 
@@ -127,7 +130,7 @@ module fit_scan #(
     if (!rst_n) begin
       read_pending <= 1'b0;
     end else begin
-      read_pending <= clr0_valid || clr1_valid;
+      read_pending <= (clr0_valid || clr1_valid) && !abort;
     end
   end
 
@@ -169,9 +172,9 @@ module fit_scan #(
       p0_use <= 1'b0;
       p0_saturated <= 1'b0;
     end else begin
-      p0_valid <= rd_valid;
-      p0_use <= rd_valid && scan_accumulate && (rd_data[63:40] != 24'hFFFFFF) && (rd_data[63:40] >= scan_threshold);
-      p0_saturated <= rd_valid && scan_accumulate && (rd_data[63:40] == 24'hFFFFFF);
+      p0_valid <= rd_valid && !abort;
+      p0_use <= rd_valid && !abort && scan_accumulate && (rd_data[63:40] != 24'hFFFFFF) && (rd_data[63:40] >= scan_threshold);
+      p0_saturated <= rd_valid && !abort && scan_accumulate && (rd_data[63:40] == 24'hFFFFFF);
     end
   end
 
@@ -213,8 +216,8 @@ module fit_scan #(
       p1_valid <= 1'b0;
       p1_use <= 1'b0;
     end else begin
-      p1_valid <= p0_valid;
-      p1_use <= p0_use;
+      p1_valid <= p0_valid && !abort;
+      p1_use <= p0_use && !abort;
     end
   end
 
@@ -255,8 +258,8 @@ module fit_scan #(
       p2_valid <= 1'b0;
       p2_use <= 1'b0;
     end else begin
-      p2_valid <= p1_valid;
-      p2_use <= p1_use;
+      p2_valid <= p1_valid && !abort;
+      p2_use <= p1_use && !abort;
     end
   end
 
@@ -293,8 +296,8 @@ module fit_scan #(
       p3_valid <= 1'b0;
       p3_use <= 1'b0;
     end else begin
-      p3_valid <= p2_valid;
-      p3_use <= p2_use;
+      p3_valid <= p2_valid && !abort;
+      p3_use <= p2_use && !abort;
     end
   end
 
@@ -323,8 +326,8 @@ module fit_scan #(
       p4_valid <= 1'b0;
       p4_use <= 1'b0;
     end else begin
-      p4_valid <= p3_valid;
-      p4_use <= p3_use;
+      p4_valid <= p3_valid && !abort;
+      p4_use <= p3_use && !abort;
     end
   end
 
@@ -409,8 +412,10 @@ module fit_scan #(
       busy <= 1'b0;
       done <= 1'b0;
     end else begin
-      done <= busy && !draining;
-      if (start && !busy) begin
+      done <= busy && !draining && !abort;
+      if (abort) begin
+        busy <= 1'b0;
+      end else if (start && !busy) begin
         busy <= 1'b1;
       end else if (!draining) begin
         busy <= 1'b0;

@@ -4,6 +4,7 @@ module fit_solver #(
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     start,
+  input  logic                     abort,
   input  logic                     base_load,
   input  logic [191:0]             base_xf,
   input  logic [15:0]              gain,
@@ -468,7 +469,7 @@ module fit_solver #(
     if (!rst_n) begin
       m0_valid <= 1'b0;
     end else begin
-      m0_valid <= op_valid;
+      m0_valid <= op_valid && !abort;
     end
   end
 
@@ -556,7 +557,7 @@ module fit_solver #(
     if (!rst_n) begin
       m1_valid <= 1'b0;
     end else begin
-      m1_valid <= m0_valid;
+      m1_valid <= m0_valid && !abort;
     end
   end
 
@@ -575,7 +576,7 @@ module fit_solver #(
     if (!rst_n) begin
       m2_valid <= 1'b0;
     end else begin
-      m2_valid <= m1_valid;
+      m2_valid <= m1_valid && !abort;
     end
   end
 
@@ -593,7 +594,7 @@ module fit_solver #(
     if (!rst_n) begin
       acc_valid <= 1'b0;
     end else begin
-      acc_valid <= m2_valid;
+      acc_valid <= m2_valid && !abort;
     end
   end
 
@@ -754,6 +755,9 @@ module fit_solver #(
       ok <= 1'b0;
       singular <= 1'b0;
       range_error <= 1'b0;
+    end else if (abort) begin
+      state <= IDLE;
+      done <= 1'b0;
     end else begin
       done <= 1'b0;
       case (state)

@@ -23,7 +23,6 @@ module register_file #(
   output logic         scan_start,
   output logic         scan_accumulate,
   output logic [23:0]  threshold,
-  input  logic         scan_busy,
   input  logic         scan_done,
   input  logic [10:0]  sat_count,
   output logic         solver_start,
@@ -173,7 +172,6 @@ module register_file #(
 
   logic         solver_start_q;
   logic         solver_active;
-  logic         solver_ignore;
   logic         solver_result;
   logic         fit_counting;
   logic [15:0]  fit_count;
@@ -382,13 +380,10 @@ module register_file #(
               drain_count <= 2'd3;
             end
           end
-          // wait for the scan unit to go idle, because a scan abandoned by memtest runs to its end
           SEQ_LAUNCH: begin
-            if (!scan_busy && !scan_done) begin
-              seq_state <= SEQ_CLEAR;
-              scan_start_q <= 1'b1;
-              scan_accumulate <= 1'b0;
-            end
+            seq_state <= SEQ_CLEAR;
+            scan_start_q <= 1'b1;
+            scan_accumulate <= 1'b0;
           end
           SEQ_CLEAR: begin
             if (scan_done) begin
@@ -452,26 +447,18 @@ module register_file #(
   end
 
   // solver control
-  assign solver_result = solver_done & !solver_ignore & !ctrl_memtest;
+  assign solver_result = solver_done & !ctrl_memtest;
   assign solver_base_load = fit_request;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       solver_start_q <= 1'b0;
-      solver_ignore <= 1'b0;
       last_ok <= 1'b0;
       last_singular <= 1'b0;
       last_range <= 1'b0;
       step <= '0;
     end else begin
       solver_start_q <= scan_finished & !solver_active & !ctrl_memtest;
-
-      // a fit abandoned by memtest still finishes, and its result is dropped
-      if (solver_done) begin
-        solver_ignore <= 1'b0;
-      end else if (memtest_rise && solver_active) begin
-        solver_ignore <= 1'b1;
-      end
 
       if (solver_result) begin
         last_ok <= solver_ok;

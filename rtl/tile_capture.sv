@@ -3,6 +3,7 @@ module tile_capture (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        arm,
+  input  logic        abort,
   input  logic [11:0] origin_x,
   input  logic [11:0] origin_y,
   input  logic        s4_valid,
@@ -24,6 +25,7 @@ module tile_capture (
   logic        armed;
   logic        capturing;
   logic        capture_start;
+  logic        stop;
 
   logic [10:0] group_count;
   logic [12:0] line_count;
@@ -67,7 +69,8 @@ module tile_capture (
   logic [31:0] ram_q;
 
   // capture control
-  assign capture_start = s4_valid & s4_frame_start & (armed | capturing) & ~mt_valid;
+  assign stop = mt_valid | abort;
+  assign capture_start = s4_valid & s4_frame_start & (armed | capturing) & ~stop;
   assign armed_or_busy = armed | capturing;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -77,7 +80,7 @@ module tile_capture (
       done <= 1'b0;
     end else begin
       done <= 1'b0;
-      if (mt_valid) begin
+      if (stop) begin
         armed <= 1'b0;
         capturing <= 1'b0;
       end else if (capture_start) begin
@@ -99,7 +102,7 @@ module tile_capture (
       line_count <= '0;
       group_valid <= 1'b0;
     end else begin
-      group_valid <= s4_valid & (capturing | capture_start) & ~mt_valid;
+      group_valid <= s4_valid & (capturing | capture_start) & ~stop;
       if (s4_valid) begin
         if (s4_frame_start) begin
           group_count <= '0;
@@ -148,8 +151,8 @@ module tile_capture (
       push_a <= 1'b0;
       push_b <= 1'b0;
     end else begin
-      push_a <= take_a & ~capture_start & ~mt_valid;
-      push_b <= take_b & ~capture_start & ~mt_valid;
+      push_a <= take_a & ~capture_start & ~stop;
+      push_b <= take_b & ~capture_start & ~stop;
     end
   end
 
@@ -177,7 +180,7 @@ module tile_capture (
       fifo_wr_ptr <= '0;
       fifo_rd_ptr <= '0;
       fifo_count <= '0;
-    end else if (capture_start || mt_valid) begin
+    end else if (capture_start || stop) begin
       fifo_wr_ptr <= '0;
       fifo_rd_ptr <= '0;
       fifo_count <= '0;
@@ -195,7 +198,7 @@ module tile_capture (
     if (!rst_n) begin
       write_valid <= 1'b0;
       write_addr <= '0;
-    end else if (capture_start || mt_valid) begin
+    end else if (capture_start || stop) begin
       write_valid <= 1'b0;
       write_addr <= '0;
     end else begin
