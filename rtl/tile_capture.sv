@@ -26,6 +26,9 @@ module tile_capture (
   logic        capturing;
   logic        capture_start;
   logic        stop;
+  logic        received;
+  logic        filling;
+  logic        tile_last;
 
   logic [10:0] group_count;
   logic [12:0] line_count;
@@ -69,17 +72,27 @@ module tile_capture (
   logic [31:0] ram_q;
 
   // capture control
+  // a frame start restarts a capture only while its tile lacks pixels, because the frame before
+  // it then ended early, and a complete tile must not be lost while it drains to the buffer
   assign stop = mt_valid | abort;
-  assign capture_start = s4_valid & s4_frame_start & (armed | capturing) & ~stop;
+  assign filling = capturing & ~received & ~tile_last;
+  assign capture_start = s4_valid & s4_frame_start & (armed | filling) & ~stop;
   assign armed_or_busy = armed | capturing;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       armed <= 1'b0;
       capturing <= 1'b0;
+      received <= 1'b0;
       done <= 1'b0;
     end else begin
       done <= 1'b0;
+      if (capture_start) begin
+        received <= 1'b0;
+      end else if (tile_last) begin
+        received <= 1'b1;
+      end
+
       if (stop) begin
         armed <= 1'b0;
         capturing <= 1'b0;
@@ -102,7 +115,7 @@ module tile_capture (
       line_count <= '0;
       group_valid <= 1'b0;
     end else begin
-      group_valid <= s4_valid & (capturing | capture_start) & ~stop;
+      group_valid <= s4_valid & (filling | capture_start) & ~stop;
       if (s4_valid) begin
         if (s4_frame_start) begin
           group_count <= '0;
@@ -134,6 +147,7 @@ module tile_capture (
   assign row_in_tile = offset_y[13:5] == 9'd0;
   assign take_a = group_valid & row_in_tile & (start_a[13:5] == 9'd0);
   assign take_b = group_valid & row_in_tile & (start_b[13:5] == 9'd0);
+  assign tile_last = (offset_y[4:0] == 5'd31) & ((take_a & (start_a[4:0] == 5'd30)) | (take_b & (start_b[4:0] == 5'd30)));
 
   // odd origins pair lane 3 of the previous group with lane 0
   always_comb begin
