@@ -173,6 +173,8 @@ module register_file #(
   logic         solver_start_q;
   logic         solver_active;
   logic         solver_result;
+  logic         scan_counting;
+  logic [15:0]  scan_count;
   logic         fit_counting;
   logic [15:0]  fit_count;
   logic [15:0]  fit_cycles;
@@ -473,14 +475,26 @@ module register_file #(
   end
 
   // fit time
+  // a later frame can be in its scan while the solver runs, so the scan and the solver run keep
+  // separate counts, and a run takes over the count of its scan when it starts
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      scan_counting <= 1'b0;
+      scan_count <= '0;
       fit_counting <= 1'b0;
       fit_count <= '0;
       fit_cycles <= '0;
     end else begin
+      if (scan_counting && scan_count != 16'hFFFF) begin
+        scan_count <= scan_count + 16'd1;
+      end
+
       if (fit_counting && fit_count != 16'hFFFF) begin
         fit_count <= fit_count + 16'd1;
+      end
+
+      if (scan_finished) begin
+        scan_counting <= 1'b0;
       end
 
       if (solver_result && fit_counting) begin
@@ -488,14 +502,20 @@ module register_file #(
         fit_counting <= 1'b0;
       end
 
-      if (memtest_rise) begin
-        fit_counting <= 1'b0;
+      if (solver_start_q) begin
+        fit_counting <= 1'b1;
+        fit_count <= scan_count + 16'd1;
       end
 
       // fit_cycles takes the count in the done cycle, one edge before the edge that ends it
       if (fit_request) begin
-        fit_counting <= 1'b1;
-        fit_count <= 16'd2;
+        scan_counting <= 1'b1;
+        scan_count <= 16'd2;
+      end
+
+      if (memtest_rise) begin
+        scan_counting <= 1'b0;
+        fit_counting <= 1'b0;
       end
     end
   end
