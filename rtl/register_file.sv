@@ -168,6 +168,7 @@ module register_file #(
   logic         overrun_frame;
   logic         late_frame;
   logic         scan_finished;
+  logic         clear_finished;
   logic         overrun_scan;
 
   logic         solver_start_q;
@@ -354,6 +355,7 @@ module register_file #(
   assign front_enable = clear_done & !ctrl_memtest;
   assign acc_allow = ctrl_track & front_enable & scan_idle;
   assign scan_finished = (seq_state == SEQ_SCAN) & scan_done & !ctrl_memtest;
+  assign clear_finished = (seq_state == SEQ_CLEAR) & scan_done & !ctrl_memtest;
   assign status_clearing = (seq_state == SEQ_LAUNCH) | (seq_state == SEQ_CLEAR);
   assign status_scanning = (seq_state == SEQ_DRAIN) | (seq_state == SEQ_SCAN);
   assign solver_active = solver_start_q | solver_busy;
@@ -616,6 +618,8 @@ module register_file #(
 
       if (scan_finished) begin
         sat_count_value <= sat_count;
+      end else if (clear_finished) begin
+        sat_count_value <= '0;
       end
     end
   end
