@@ -371,6 +371,15 @@ module fit_solver #(
     end
   end
 
+  // gain of this run
+  logic [15:0] run_gain;
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE && start) begin
+      run_gain <= gain;
+    end
+  end
+
   // working values
   logic signed [31:0] cofactor [6];
   logic signed [49:0] det;
@@ -418,7 +427,7 @@ module fit_solver #(
       A_ECU:   select_a = 32'(quotient[2]);
       A_ECV:   select_a = 32'(quotient[5]);
       A_M16:   select_a = -32'sd16;
-      A_GAIN:  select_a = {16'd0, gain};
+      A_GAIN:  select_a = {16'd0, run_gain};
       A_G00:   select_a = g00;
       A_G01:   select_a = g01;
       A_G10:   select_a = g10;
