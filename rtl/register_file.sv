@@ -137,6 +137,7 @@ module register_file #(
   logic         ctrl_memtest;
   logic [7:0]   irq_enable;
   logic [23:0]  occ_threshold;
+  logic [23:0]  scan_threshold;
   logic [15:0]  gain_value;
   logic [11:0]  tile_x_value;
   logic [11:0]  tile_y_value;
@@ -326,7 +327,7 @@ module register_file #(
   end
 
   assign window_half = window_value;
-  assign threshold = occ_threshold;
+  assign threshold = scan_threshold;
   assign gain = gain_value;
   assign tile_x = tile_x_value;
   assign tile_y = tile_y_value;
@@ -368,6 +369,7 @@ module register_file #(
       clear_done <= 1'b0;
       scan_start_q <= 1'b0;
       scan_accumulate <= 1'b0;
+      scan_threshold <= 24'h000100;
     end else begin
       scan_start_q <= 1'b0;
 
@@ -382,6 +384,7 @@ module register_file #(
             if (fit_request) begin
               seq_state <= SEQ_DRAIN;
               drain_count <= 2'd3;
+              scan_threshold <= occ_threshold;
             end
           end
           SEQ_LAUNCH: begin
