@@ -4,6 +4,7 @@ module fit_solver #(
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     start,
+  input  logic                     abort,
   input  logic                     base_load,
   input  logic [191:0]             base_xf,
   input  logic [15:0]              gain,
@@ -370,6 +371,15 @@ module fit_solver #(
     end
   end
 
+  // gain of this run
+  logic [15:0] run_gain;
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE && start) begin
+      run_gain <= gain;
+    end
+  end
+
   // working values
   logic signed [31:0] cofactor [6];
   logic signed [49:0] det;
@@ -417,7 +427,7 @@ module fit_solver #(
       A_ECU:   select_a = 32'(quotient[2]);
       A_ECV:   select_a = 32'(quotient[5]);
       A_M16:   select_a = -32'sd16;
-      A_GAIN:  select_a = {16'd0, gain};
+      A_GAIN:  select_a = {16'd0, run_gain};
       A_G00:   select_a = g00;
       A_G01:   select_a = g01;
       A_G10:   select_a = g10;
@@ -468,7 +478,7 @@ module fit_solver #(
     if (!rst_n) begin
       m0_valid <= 1'b0;
     end else begin
-      m0_valid <= op_valid;
+      m0_valid <= op_valid && !abort;
     end
   end
 
@@ -556,7 +566,7 @@ module fit_solver #(
     if (!rst_n) begin
       m1_valid <= 1'b0;
     end else begin
-      m1_valid <= m0_valid;
+      m1_valid <= m0_valid && !abort;
     end
   end
 
@@ -575,7 +585,7 @@ module fit_solver #(
     if (!rst_n) begin
       m2_valid <= 1'b0;
     end else begin
-      m2_valid <= m1_valid;
+      m2_valid <= m1_valid && !abort;
     end
   end
 
@@ -593,7 +603,7 @@ module fit_solver #(
     if (!rst_n) begin
       acc_valid <= 1'b0;
     end else begin
-      acc_valid <= m2_valid;
+      acc_valid <= m2_valid && !abort;
     end
   end
 
@@ -754,6 +764,9 @@ module fit_solver #(
       ok <= 1'b0;
       singular <= 1'b0;
       range_error <= 1'b0;
+    end else if (abort) begin
+      state <= IDLE;
+      done <= 1'b0;
     end else begin
       done <= 1'b0;
       case (state)

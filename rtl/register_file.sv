@@ -23,7 +23,6 @@ module register_file #(
   output logic         scan_start,
   output logic         scan_accumulate,
   output logic [23:0]  threshold,
-  input  logic         scan_busy,
   input  logic         scan_done,
   input  logic [10:0]  sat_count,
   output logic         solver_start,
@@ -138,6 +137,7 @@ module register_file #(
   logic         ctrl_memtest;
   logic [7:0]   irq_enable;
   logic [23:0]  occ_threshold;
+  logic [23:0]  scan_threshold;
   logic [15:0]  gain_value;
   logic [11:0]  tile_x_value;
   logic [11:0]  tile_y_value;
@@ -169,12 +169,14 @@ module register_file #(
   logic         overrun_frame;
   logic         late_frame;
   logic         scan_finished;
+  logic         clear_finished;
   logic         overrun_scan;
 
   logic         solver_start_q;
   logic         solver_active;
-  logic         solver_ignore;
   logic         solver_result;
+  logic         scan_counting;
+  logic [15:0]  scan_count;
   logic         fit_counting;
   logic [15:0]  fit_count;
   logic [15:0]  fit_cycles;
@@ -325,7 +327,7 @@ module register_file #(
   end
 
   assign window_half = window_value;
-  assign threshold = occ_threshold;
+  assign threshold = scan_threshold;
   assign gain = gain_value;
   assign tile_x = tile_x_value;
   assign tile_y = tile_y_value;
@@ -354,6 +356,7 @@ module register_file #(
   assign front_enable = clear_done & !ctrl_memtest;
   assign acc_allow = ctrl_track & front_enable & scan_idle;
   assign scan_finished = (seq_state == SEQ_SCAN) & scan_done & !ctrl_memtest;
+  assign clear_finished = (seq_state == SEQ_CLEAR) & scan_done & !ctrl_memtest;
   assign status_clearing = (seq_state == SEQ_LAUNCH) | (seq_state == SEQ_CLEAR);
   assign status_scanning = (seq_state == SEQ_DRAIN) | (seq_state == SEQ_SCAN);
   assign solver_active = solver_start_q | solver_busy;
@@ -366,6 +369,7 @@ module register_file #(
       clear_done <= 1'b0;
       scan_start_q <= 1'b0;
       scan_accumulate <= 1'b0;
+      scan_threshold <= 24'h000100;
     end else begin
       scan_start_q <= 1'b0;
 
@@ -380,15 +384,13 @@ module register_file #(
             if (fit_request) begin
               seq_state <= SEQ_DRAIN;
               drain_count <= 2'd3;
+              scan_threshold <= occ_threshold;
             end
           end
-          // wait for the scan unit to go idle, because a scan abandoned by memtest runs to its end
           SEQ_LAUNCH: begin
-            if (!scan_busy && !scan_done) begin
-              seq_state <= SEQ_CLEAR;
-              scan_start_q <= 1'b1;
-              scan_accumulate <= 1'b0;
-            end
+            seq_state <= SEQ_CLEAR;
+            scan_start_q <= 1'b1;
+            scan_accumulate <= 1'b0;
           end
           SEQ_CLEAR: begin
             if (scan_done) begin
@@ -452,26 +454,18 @@ module register_file #(
   end
 
   // solver control
-  assign solver_result = solver_done & !solver_ignore & !ctrl_memtest;
+  assign solver_result = solver_done & !ctrl_memtest;
   assign solver_base_load = fit_request;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       solver_start_q <= 1'b0;
-      solver_ignore <= 1'b0;
       last_ok <= 1'b0;
       last_singular <= 1'b0;
       last_range <= 1'b0;
       step <= '0;
     end else begin
       solver_start_q <= scan_finished & !solver_active & !ctrl_memtest;
-
-      // a fit abandoned by memtest still finishes, and its result is dropped
-      if (solver_done) begin
-        solver_ignore <= 1'b0;
-      end else if (memtest_rise && solver_active) begin
-        solver_ignore <= 1'b1;
-      end
 
       if (solver_result) begin
         last_ok <= solver_ok;
@@ -486,14 +480,26 @@ module register_file #(
   end
 
   // fit time
+  // a later frame can be in its scan while the solver runs, so the scan and the solver run keep
+  // separate counts, and a run takes over the count of its scan when it starts
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      scan_counting <= 1'b0;
+      scan_count <= '0;
       fit_counting <= 1'b0;
       fit_count <= '0;
       fit_cycles <= '0;
     end else begin
+      if (scan_counting && scan_count != 16'hFFFF) begin
+        scan_count <= scan_count + 16'd1;
+      end
+
       if (fit_counting && fit_count != 16'hFFFF) begin
         fit_count <= fit_count + 16'd1;
+      end
+
+      if (scan_finished) begin
+        scan_counting <= 1'b0;
       end
 
       if (solver_result && fit_counting) begin
@@ -501,14 +507,20 @@ module register_file #(
         fit_counting <= 1'b0;
       end
 
-      if (memtest_rise) begin
-        fit_counting <= 1'b0;
+      if (solver_start_q) begin
+        fit_counting <= 1'b1;
+        fit_count <= scan_count + 16'd1;
       end
 
       // fit_cycles takes the count in the done cycle, one edge before the edge that ends it
       if (fit_request) begin
-        fit_counting <= 1'b1;
-        fit_count <= 16'd2;
+        scan_counting <= 1'b1;
+        scan_count <= 16'd2;
+      end
+
+      if (memtest_rise) begin
+        scan_counting <= 1'b0;
+        fit_counting <= 1'b0;
       end
     end
   end
@@ -609,6 +621,8 @@ module register_file #(
 
       if (scan_finished) begin
         sat_count_value <= sat_count;
+      end else if (clear_finished) begin
+        sat_count_value <= '0;
       end
     end
   end
