@@ -293,6 +293,19 @@ def main():
         print("wide_lines   peak0 %08x peak1 %08x pairing %08x" % (
             peaks["peak0"], peaks["peak1"], peaks["pairing"]))
 
+    # Frames of 40 lines of 16 groups back to back with one idle cycle between them, so that the tile
+    # at (32, 8) ends with the last group of a frame and the next frame starts two cycles later.
+    close_truth = lattice(8.0, 5.0, 3.3, 2.7)
+    close_other = lattice(10.0, -9.0, 2.6, 3.1)
+    close_images = [lattice_image(64, 40, close_truth, 24000, seed=15, radius=0.35),
+                    lattice_image(64, 40, close_other, 24000, seed=16, radius=0.35)]
+    tiles = [(32, 8, 0x10, 0, close_truth), (32, 8, 0x10, 1, close_truth)]
+    results = tile_file("close_frames", tiles, 64, 40, close_images)
+    for peaks in results:
+        print("close_frames peak0 %08x peak1 %08x pairing %08x" % (
+            peaks["peak0"], peaks["peak1"], peaks["pairing"]))
+    assert results[0]["peak0"] != results[1]["peak0"]
+
     # pitch 8 at several angles, locked, then one slipped transform
     angles = [0.0, 7.2, -7.2, 10.0, -10.0]
     images = []
