@@ -856,6 +856,9 @@ module carina_lrt_tb;
     if (word == 0) fail("no late fit counted with short blanking");
     read_reg(IRQ_STATUS, word);
     if (!word[5]) fail("IRQ_STATUS.LATE not set");
+
+    // OCC_THRESHOLD written as the fit scan starts
+    threshold_in_scan();
   endtask
 
   task automatic test_fft_origins();
@@ -878,6 +881,9 @@ module carina_lrt_tb;
 
     // a memory test on the last edge of an FFT
     abort_at_fft_end();
+
+    // a memory test in a tile capture
+    memtest_in_capture();
   endtask
 
   task automatic test_peaks();
@@ -894,6 +900,7 @@ module carina_lrt_tb;
                tile_mem[HEADER + TILE_RECORD * t + 11], tile_mem[HEADER + TILE_RECORD * t + 16]);
     end
     radius_during_search();
+    tile_before_close_frame();
   endtask
 
   // Tile 1 again, with PEAK_RADIUS set to tile 0's radius while the search runs. The write is timed
@@ -966,6 +973,9 @@ module carina_lrt_tb;
       sequence_pixels(2, 1);
       sequence_host(2, 1);
     join
+
+    // memory test in the solver
+    memtest_in_fit(1'b1);
   endtask
 
   task automatic shadow_during_commit();
@@ -1082,6 +1092,9 @@ module carina_lrt_tb;
     // shadow writes while a commit waits for its frame start, with tracking off
     core_reset_pulse();
     shadow_during_commit();
+
+    // GAIN written while the solver runs
+    gain_in_solver();
   endtask
 
   // Each commit of the sequence is written during the frame before it. The fit of that frame is
@@ -1097,6 +1110,7 @@ module carina_lrt_tb;
     read_reg(IRQ_STATUS, word);
     if (!word[6]) fail($sformatf("IRQ_STATUS %08h without DISCARD", word));
     stale_fit_without_apply(frames);
+    fit_cycles_of_late_frame();
   endtask
 
   // A fit made stale by a committed frame start, with APPLY = 0, is neither staged nor counted. The
@@ -1456,6 +1470,9 @@ module carina_lrt_tb;
     // intercepts ending in long zero runs
     core_reset_pulse();
     run_sequence("exact_fits");
+
+    // a clearing pass after marked sites
+    sat_count_after_clearing();
   endtask
 
   task automatic test_registers();
@@ -1663,6 +1680,10 @@ module carina_lrt_tb;
 
     // frame starts through a clearing pass
     clearing_train(1'b0);
+
+    // memory test in a clearing pass and in a fit scan
+    memtest_in_clearing();
+    memtest_in_fit(1'b0);
   endtask
 
   // resets
@@ -2075,6 +2096,417 @@ module carina_lrt_tb;
       check_reg(PEAK0 + 12'(4 * n), tile_mem[base + 10 + n], $sformatf("peak register %0d after the next FFT", n));
   endtask
 
+  // memory test access
+  localparam logic [31:0] MARCH_LOW  = 32'hABCD_1234;
+  localparam logic [31:0] MARCH_HIGH = 32'h5A5A_A5A5;
+  localparam int MARCH_LOW_WORD  = 500;
+  localparam int MARCH_HIGH_WORD = 430;
+
+  task automatic memory_write(input int macro, input int word, input logic [31:0] data);
+    write_reg(MEM_ADDR, {13'h0, 3'(macro), 7'h0, 9'(word)});
+    write_reg(MEM_WDATA, data);
+    write_reg(MEM_CMD, 32'h1);
+  endtask
+
+  task automatic memory_check(input int macro, input int word, input logic [31:0] expected, input string what);
+    write_reg(MEM_ADDR, {13'h0, 3'(macro), 7'h0, 9'(word)});
+    write_reg(MEM_CMD, 32'h0);
+    check_reg(MEM_RDATA, expected, $sformatf("%s, macro %0d word %0d", what, macro, word));
+  endtask
+
+  // STATUS bits 0 to 4 and CTRL once MEMTEST is written
+  task automatic check_stopped(input string what);
+    logic [31:0] status;
+    read_reg(STATUS, status);
+    if (status[4:0] !== 5'b0)
+      fail($sformatf("%s: STATUS %08h with MEMTEST set, ARMED to FFT_BUSY must read 0", what, status));
+    check_reg(CTRL, MEMTEST, {what, ": CTRL with MEMTEST set"});
+  endtask
+
+  // A word in each site bank written through MEM_CMD, then read back every 200 cycles for longer
+  // than a scan with one lane takes, so a scan left running would read and clear both.
+  task automatic march_words(input string what);
+    longint written;
+    memory_write(0, MARCH_LOW_WORD, MARCH_LOW);
+    memory_write(3, MARCH_HIGH_WORD, MARCH_HIGH);
+    written = core_cycle;
+    while (core_cycle < written + 1400) begin
+      core_wait(200);
+      memory_check(0, MARCH_LOW_WORD, MARCH_LOW, $sformatf("%s, %0d cycles after the write", what, core_cycle - written));
+      memory_check(3, MARCH_HIGH_WORD, MARCH_HIGH, $sformatf("%s, %0d cycles after the write", what, core_cycle - written));
+    end
+  endtask
+
+  // MEMTEST = 0 starts one clearing pass of about a scan's length, which zeroes the site banks
+  task automatic resume_from_memtest(input string what);
+    logic [31:0] status;
+    longint started;
+    write_reg(CTRL, 32'h0);
+    started = core_cycle;
+    read_reg(STATUS, status);
+    if (!status[ST_CLEARING]) fail($sformatf("%s: STATUS %08h, no clearing pass after MEMTEST = 0", what, status));
+    wait_status_clear(ST_CLEARING, 200, {what, ": clearing pass"});
+    if (core_cycle > started + scan_end() + 150)
+      fail($sformatf("%s: clearing pass after MEMTEST = 0 takes %0d cycles", what, core_cycle - started));
+    write_reg(CTRL, MEMTEST);
+    memory_check(0, MARCH_LOW_WORD, 32'h0, {what, ": after the clearing pass"});
+    memory_check(3, MARCH_HIGH_WORD, 32'h0, {what, ": after the clearing pass"});
+    write_reg(CTRL, 32'h0);
+    wait_status_clear(ST_CLEARING, 200, {what, ": clearing pass"});
+  endtask
+
+  // MEMTEST during the clearing pass that a MEMTEST = 0 write starts
+  task automatic memtest_in_clearing();
+    logic [31:0] status;
+    string what;
+    what = "MEMTEST in a clearing pass";
+    core_reset_pulse();
+    write_reg(CTRL, MEMTEST);
+    write_reg(CTRL, 32'h0);
+    read_reg(STATUS, status);
+    if (!status[ST_CLEARING]) fail($sformatf("%s: STATUS %08h, no clearing pass to stop", what, status));
+    write_reg(CTRL, MEMTEST);
+    check_stopped(what);
+    march_words(what);
+    resume_from_memtest(what);
+
+    // the front end arms again after the pass
+    load_sequence("fit_edges");
+    window_half = seq_mem[3][7:0];
+    write_reg(WINDOW, seq_mem[3]);
+    write_xf(SHADOW_A, header_xf(9));
+    write_reg(COMMIT, 32'h1);
+    send_frame(0, 16, 2, header_xf(9), 1'b1, 2);
+    check_reg(FRAME_COUNT, 32'h1, {what, ": FRAME_COUNT after the pass"});
+  endtask
+
+  // MEMTEST a few cycles after the frame end of an accumulated frame (scan) or after the solver
+  // starts. Nothing of the fit is reported, and the same frame fits normally after the clearing pass.
+  task automatic memtest_in_fit(input bit solver);
+    logic [31:0] kept [0:8];
+    logic [31:0] data;
+    int width;
+    int height;
+    string what;
+    what = solver ? "MEMTEST in the solver" : "MEMTEST in a fit scan";
+    core_reset_pulse();
+    load_sequence("fit_edges");
+    width = int'(seq_mem[1]);
+    height = int'(seq_mem[2]);
+    program_sequence(IRQ_FIT_DONE | 32'h2);
+    read_reg(FIT_CYCLES, kept[0]);
+    for (int n = 0; n < 6; n++) read_reg(STEP_D00 + 12'(4 * n), kept[1 + n]);
+    read_reg(STATUS, kept[7]);
+    read_reg(SAT_COUNT, kept[8]);
+
+    send_frame(0, width, height, rec_xf(0, 1), 1'b1, 2);
+    core_wait(solver ? scan_end() + 2 : 30);
+    if (solver) begin
+      read_reg(STATUS, data);
+      if (!data[ST_SOLVING]) fail($sformatf("%s: STATUS %08h, the solver is not running", what, data));
+    end
+    write_reg(CTRL, MEMTEST);
+    check_stopped(what);
+    if (!solver) march_words(what);
+    else core_wait(fit_budget());
+
+    // no result and no interrupt
+    if (irq !== 1'b0) fail($sformatf("%s: irq %b after the abandoned fit", what, irq));
+    check_reg(IRQ_STATUS, 32'h0, {what, ": IRQ_STATUS"});
+    read_reg(STATUS, data);
+    if (data[9:5] !== kept[7][9:5])
+      fail($sformatf("%s: STATUS %08h after the abandoned fit, bits 5 to 9 were %08h", what, data, kept[7]));
+    check_reg(FIT_CYCLES, kept[0], {what, ": FIT_CYCLES"});
+    for (int n = 0; n < 6; n++) check_reg(STEP_D00 + 12'(4 * n), kept[1 + n], $sformatf("%s: STEP word %0d", what, n));
+    if (!solver) check_reg(SAT_COUNT, kept[8], {what, ": SAT_COUNT"});
+
+    if (solver) begin
+      memory_write(0, MARCH_LOW_WORD, MARCH_LOW);
+      memory_write(3, MARCH_HIGH_WORD, MARCH_HIGH);
+    end
+    resume_from_memtest(what);
+
+    // the same frame and transform again
+    write_reg(CTRL, seq_mem[6]);
+    send_frame(0, width, height, rec_xf(0, 1), 1'b1, 2);
+    wait_irq(1'b1, fit_budget() + 100, {what, ": fit after the clearing pass"});
+    read_reg(STATUS, data);
+    if (data[9:7] !== 3'b001) fail($sformatf("%s: STATUS %08h after the next fit", what, data));
+    for (int n = 0; n < 6; n++)
+      check_reg(STEP_D00 + 12'(4 * n), rec(0, 14 + n), $sformatf("%s: STEP word %0d of the next fit", what, n));
+    write_reg(IRQ_STATUS, 32'hFF);
+    wait_irq(1'b0, 100, {what, ": IRQ_STATUS cleared"});
+  endtask
+
+  // MEMTEST after line 10 of a frame that the capture takes, TILE at 0
+  task automatic memtest_in_capture();
+    logic [191:0] xf;
+    logic [31:0] data;
+    string what;
+    what = "MEMTEST in a tile capture";
+    core_reset_pulse();
+    load_tiles("close_frames");
+    xf = tile_xf(HEADER);
+    window_half = 8'h60;
+    write_reg(WINDOW, 32'h60);
+    write_xf(SHADOW_A, xf);
+    write_reg(COMMIT, 32'h1);
+    write_reg(TILE, 32'h0);
+    write_reg(IRQ_ENABLE, IRQ_FFT_DONE);
+    write_reg(CTRL, FFT_ARM);
+    check_reg(CTRL, FFT_ARM, {what, ": CTRL when armed"});
+
+    // tags stop part way through the frame, so they are not checked here
+    tag_checking = 1'b0;
+    fork
+      send_frame(0, 36, 40, xf, 1'b0, 2);
+      begin
+        core_wait(11 * 9 + 2);
+        write_reg(CTRL, MEMTEST);
+        check_stopped(what);
+      end
+    join
+    core_wait(10);
+    tag_checking = 1'b1;
+    core_wait(200);
+    check_stopped({what, " after the frame"});
+
+    write_reg(CTRL, 32'h0);
+    wait_status_clear(ST_CLEARING, 200, {what, ": clearing pass"});
+    send_frame(0, 36, 40, xf, 1'b1, 2);
+    core_wait(100);
+    read_reg(STATUS, data);
+    if (data[ST_FFT_BUSY]) fail($sformatf("%s: STATUS %08h, the next frame is captured after the memory test", what, data));
+    check_reg(CTRL, 32'h0, {what, ": CTRL after the next frame"});
+    core_wait(500);
+    if (irq !== 1'b0) fail($sformatf("%s: irq %b after the memory test", what, irq));
+    check_reg(IRQ_STATUS, 32'h0, {what, ": IRQ_STATUS"});
+  endtask
+
+  // Frames of the close_frames shape back to back. The tile of the first frame ends with its last
+  // group and the next frame starts two cycles later, while the capture still drains its staging
+  // buffer. The FFT must run on the first frame's tile while the stream goes on.
+  task automatic tile_before_close_frame();
+    logic [31:0] peaks [0:6];
+    logic [31:0] cycles;
+    int base;
+    int width;
+    int height;
+    int sent;
+    bit done;
+    string what;
+    what = "tile ending two cycles before a frame start";
+    core_reset_pulse();
+    load_tiles("close_frames");
+    base = HEADER;
+    width = int'(tile_mem[1]);
+    height = int'(tile_mem[2]);
+    arm_tile(0, 1'b0);
+    done = 1'b0;
+    sent = 0;
+    fork
+      begin
+        send_frame(image_base_tile(int'(tile_mem[base + 3])), width, height, tile_xf(base), 1'b1, 2);
+        sent = 1;
+        while (sent < 24 && !done) begin
+          send_frame(image_base_tile(int'(tile_mem[base + TILE_RECORD + 3])), width, height, tile_xf(base), 1'b1, 2);
+          sent++;
+        end
+      end
+      begin
+        wait (sent > 0);
+        wait_irq(1'b1, 14000, {what, ": FFT done while the frames go on"});
+        done = 1'b1;
+      end
+    join
+    idle_pixels(10);
+    wait_status_clear(ST_FFT_BUSY, 400, {what, ": FFT_BUSY"});
+    read_reg(FFT_CYCLES, cycles);
+    if (cycles < 10000 || cycles > 12000) fail($sformatf("%s: FFT_CYCLES %0d outside 10000..12000", what, cycles));
+    for (int n = 0; n < 7; n++) read_reg(PEAK0 + 12'(4 * n), peaks[n]);
+    for (int n = 0; n < 7; n++)
+      if (peaks[n] !== tile_mem[base + 10 + n])
+        fail($sformatf("%s: peak register %0d expected %08h got %08h%s", what, n, tile_mem[base + 10 + n], peaks[n],
+                       peaks[n] === tile_mem[base + TILE_RECORD + 10 + n] ? ", the next frame's tile" : ""));
+    check_reg(IRQ_STATUS, IRQ_FFT_DONE | (tile_mem[base + 16][1] ? IRQ_SLIP : 32'h0), {what, ": IRQ_STATUS"});
+    write_reg(IRQ_STATUS, 32'hFF);
+    wait_irq(1'b0, 100, {what, ": IRQ_STATUS cleared"});
+    $display("peaks: SCAN_LANES %0d, tile of the first of %0d close frames, FFT_CYCLES %0d", lanes, sent, cycles);
+  endtask
+
+  // Frame G of 2 lines of 3 groups starts in the solver of frame F, so it is accumulated and late,
+  // and ends before F's solver does. Each run must report its own fit time, which is measured
+  // first with each frame alone.
+  task automatic fit_cycles_of_late_frame();
+    logic [191:0] xf;
+    logic [31:0] late;
+    logic [31:0] cycles;
+    int fit_f;
+    int fit_g;
+    int width;
+    int height;
+    int ended;
+    string what;
+    what = "late frame ending in the solver";
+    core_reset_pulse();
+    load_sequence("fit_edges");
+    width = int'(seq_mem[1]);
+    height = int'(seq_mem[2]);
+    xf = header_xf(9);
+    program_sequence(IRQ_FIT_DONE | 32'h2);
+
+    // each frame alone, the first taking the commit that program_sequence made
+    for (int frame = 0; frame < 2; frame++) begin
+      if (frame == 0) begin
+        send_frame(0, width, height, xf, 1'b1, 2);
+      end else begin
+        write_xf(SHADOW_A, xf);
+        write_reg(COMMIT, 32'h1);
+        send_frame(0, 12, 2, xf, 1'b1, 2);
+      end
+      wait_irq(1'b1, fit_budget() + 100, {what, ": fit of a frame alone"});
+      read_reg(FIT_CYCLES, cycles);
+      if (frame == 0) fit_f = int'(cycles);
+      else fit_g = int'(cycles);
+      write_reg(IRQ_STATUS, 32'hFF);
+      wait_irq(1'b0, 100, {what, ": IRQ_STATUS cleared"});
+    end
+    read_reg(LATE_COUNT, late);
+
+    // G starts 100 cycles after F's scan ends
+    write_xf(SHADOW_A, xf);
+    write_reg(COMMIT, 32'h1);
+    ended = frames_ended;
+    fork
+      begin
+        send_frame(0, width, height, xf, 1'b1, scan_end() + 100);
+        send_frame(0, 12, 2, xf, 1'b1, 2);
+      end
+      begin
+        wait (frames_ended > ended);
+        wait_irq(1'b1, fit_budget() + 100, {what, ": fit of F"});
+        if (frames_ended < ended + 2) fail($sformatf("%s: F's fit ends before G does", what));
+        check_reg(FIT_CYCLES, 32'(fit_f), {what, ": FIT_CYCLES of F"});
+        write_reg(IRQ_STATUS, 32'hFF);
+        wait_irq(1'b0, 100, {what, ": IRQ_STATUS cleared"});
+        wait_irq(1'b1, fit_budget() + 100, {what, ": fit of G"});
+        check_reg(FIT_CYCLES, 32'(fit_g), {what, ": FIT_CYCLES of G"});
+        write_reg(IRQ_STATUS, 32'hFF);
+      end
+    join
+    check_reg(LATE_COUNT, late + 32'h1, {what, ": LATE_COUNT"});
+    $display("late_commit: SCAN_LANES %0d, FIT_CYCLES %0d for F and %0d for G, G starts %0d cycles after F ends",
+             lanes, fit_f, fit_g, scan_end() + 100);
+  endtask
+
+  // SAT_COUNT of a fit with marked sites, then a clearing pass
+  task automatic sat_count_after_clearing();
+    core_reset_pulse();
+    load_sequence("saturate");
+    program_sequence(32'h0);
+    send_frame(0, int'(seq_mem[1]), int'(seq_mem[2]), rec_xf(0, 1), 1'b1, 2);
+    core_wait(fit_budget() + 100);
+    check_reg(SAT_COUNT, rec(0, 20), "SAT_COUNT of the fit");
+    write_reg(CTRL, MEMTEST);
+    write_reg(CTRL, 32'h0);
+    wait_status_clear(ST_CLEARING, 200, "clearing pass after memory test");
+    check_reg(SAT_COUNT, 32'h0, "SAT_COUNT after a clearing pass");
+  endtask
+
+  // GAIN written while the solver runs; the result staged by that run keeps the old gain
+  task automatic gain_in_solver();
+    logic [31:0] status;
+    int width;
+    int height;
+    core_reset_pulse();
+    load_sequence("workload");
+    width = int'(seq_mem[1]);
+    height = int'(seq_mem[2]);
+    program_sequence(32'h0);
+    send_frame(0, width, height, rec_xf(0, 1), 1'b1, 2);
+    core_wait(scan_end() + 40);
+    write_reg(GAIN, 32'h6000);
+    read_reg(STATUS, status);
+    if (!status[ST_SOLVING]) fail($sformatf("GAIN written in the solver: STATUS %08h, the solver is not running", status));
+    write_reg(CTRL, APPLY);
+    core_wait(fit_budget());
+
+    // one group loads the staged result
+    tag_checking = 1'b0;
+    send_frame(0, 4, 1, rec_xf(0, 8), 1'b0, 2);
+    core_wait(10);
+    tag_checking = 1'b1;
+    check_xf(ACTIVE_A, rec_xf(0, 8), "GAIN written in the solver: active");
+  endtask
+
+  // OCC_THRESHOLD written so that its address phase is sampled offset core cycles after edge n,
+  // the edge that samples the frame-end group. hclk is locked to core_clk, with rising edges at
+  // 0.1, 2.5, 4.9, 7.3 and 9.7 core periods into each twelve.
+  task automatic threshold_at_scan_start(input int offset);
+    int rises [5] = '{0, 2, 4, 7, 9};
+    int width;
+    int height;
+    int groups;
+    int edges;
+    int delay;
+    longint sampled;
+    logic [31:0] status;
+    string what;
+    what = $sformatf("OCC_THRESHOLD written %0d cycles after the frame end", offset);
+    load_sequence("fit_edges");
+    width = int'(seq_mem[1]);
+    height = int'(seq_mem[2]);
+    groups = width * height / 4;
+    write_reg(OCC_THRESHOLD, 32'h1);
+    hclk_locked = 1'b1;
+    do host_step(); while (hclk_rise_slot != 0);
+
+    // rise number edges + 2 samples the address phase, and the frame ends delay + groups + 1 edges on
+    edges = 5 * (groups + 20) / 12;
+    delay = 12 * ((edges + 2) / 5) + rises[(edges + 2) % 5] - groups - 1 - offset;
+    fork
+      begin
+        core_wait(delay);
+        send_frame(0, width, height, header_xf(9), 1'b1, 2);
+      end
+      begin
+        repeat (edges) host_step();
+        fork
+          write_reg(OCC_THRESHOLD, 32'd60000);
+          begin
+            repeat (2) @(posedge hclk);
+            sampled = core_cycle;
+          end
+        join
+      end
+    join
+    if (sampled - frame_end_cycle[(frames_ended - 1) % 64] - 1 != offset)
+      fail($sformatf("%s: address phase sampled %0d cycles after the frame end", what,
+                     sampled - frame_end_cycle[(frames_ended - 1) % 64] - 1));
+    core_wait(fit_budget() + 100);
+    read_reg(STATUS, status);
+    if (status[9:7] !== 3'b001)
+      fail($sformatf("%s: STATUS %08h, the scan took the new threshold", what, status));
+
+    // the next scan takes it
+    send_frame(0, width, height, header_xf(9), 1'b1, 2);
+    core_wait(fit_budget() + 100);
+    read_reg(STATUS, status);
+    if (status[9:7] !== 3'b010)
+      fail($sformatf("%s: STATUS %08h after the next frame, which must skip every site", what, status));
+  endtask
+
+  task automatic threshold_in_scan();
+    core_reset_pulse();
+    load_sequence("fit_edges");
+    window_half = seq_mem[3][7:0];
+    write_reg(WINDOW, seq_mem[3]);
+    write_xf(SHADOW_A, header_xf(9));
+    write_reg(COMMIT, 32'h1);
+    write_reg(CTRL, TRACK);
+    for (int offset = 1; offset <= 2; offset++) threshold_at_scan_start(offset);
+  endtask
+
   `include "reset_crossing.svh"
 
   // watchdog
@@ -2112,6 +2544,15 @@ module carina_lrt_tb;
       "reset_crossing": test_reset_crossing();
       "fit_edges":   fit_edges();
       "short_core_reset": test_short_core_reset();
+      "memtest_clearing": memtest_in_clearing();
+      "memtest_scan": memtest_in_fit(1'b0);
+      "memtest_solver": memtest_in_fit(1'b1);
+      "memtest_capture": memtest_in_capture();
+      "close_frames": tile_before_close_frame();
+      "fit_cycles_late": fit_cycles_of_late_frame();
+      "sat_count_clear": sat_count_after_clearing();
+      "gain_in_solver": gain_in_solver();
+      "threshold_in_scan": threshold_in_scan();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     if (lat_min != lat_max && lat_max > 0)
