@@ -2213,9 +2213,11 @@ module carina_lrt_tb;
     // no result and no interrupt
     if (irq !== 1'b0) fail($sformatf("%s: irq %b after the abandoned fit", what, irq));
     check_reg(IRQ_STATUS, 32'h0, {what, ": IRQ_STATUS"});
+    // the frame start consumed the commit that the sequence left pending
+    kept[7][ST_COMMIT] = 1'b0;
     read_reg(STATUS, data);
     if (data[9:5] !== kept[7][9:5])
-      fail($sformatf("%s: STATUS %08h after the abandoned fit, bits 5 to 9 were %08h", what, data, kept[7]));
+      fail($sformatf("%s: STATUS %08h after the abandoned fit, bits 5 to 9 expected %08h", what, data, kept[7]));
     check_reg(FIT_CYCLES, kept[0], {what, ": FIT_CYCLES"});
     for (int n = 0; n < 6; n++) check_reg(STEP_D00 + 12'(4 * n), kept[1 + n], $sformatf("%s: STEP word %0d", what, n));
     if (!solver) check_reg(SAT_COUNT, kept[8], {what, ": SAT_COUNT"});
