@@ -1,7 +1,7 @@
 Design review
 =============
 
-Rows R1 to R5, L1 to L5 and B1 to B4 came from concrete cases worked step by step through the statement of work and the plan before design work, with the plan's budgets recomputed. Each was shown with its failing case, and the plan was fixed before the specification was written. Rows N1 to N8 were found in the same way while the specification was written, by working its cycle-level rules and figures through concrete cases. Rows V1 to V8 were found later, by the testbench, its mutants and a blanking sweep of the model and the RTL. Row V9 is the case that release 1.2 left open, tested first from the interface reference in release 1.3. Rows N9 to N13 came from further cases worked through the plan, and each was run as a directed test or check on the design before it was changed. Rows S1 to S5 were found by working the spare-cell plan of release 1.1 through the flow scripts and the sign-off tool's documentation before the spares were built. Rows E1 to E5 were found by working the request for release 1.2's metal-only change through the statement of work, the sign-off tool's documentation and the flow before the ECO stages were written. Rows E6 and E7 came from the ECO runs themselves. Rows F1 to F5 were found by working the request for release 1.3's all-layer stepping through the statement of work, the sign-off tool's documentation and the project at dae08e0 before it was built.
+Rows R1 to R5, L1 to L5 and B1 to B4 came from concrete cases worked step by step through the statement of work and the plan before design work, with the plan's budgets recomputed. Each was shown with its failing case, and the plan was fixed before the specification was written. Rows N1 to N8 were found in the same way while the specification was written, by working its cycle-level rules and figures through concrete cases. Rows V1 to V8 were found later, by the testbench, its mutants and a blanking sweep of the model and the RTL. Row V9 is the case that release 1.2 left open, tested first from the interface reference in release 1.3. Rows V10 to V16 were shown at the ports of release 1.3's first RTL, and each was written into the testbench and seen failing there before the RTL was changed. Rows N9 to N13 came from further cases worked through the plan, and each was run as a directed test or check on the design before it was changed. Rows S1 to S5 were found by working the spare-cell plan of release 1.1 through the flow scripts and the sign-off tool's documentation before the spares were built. Rows E1 to E5 were found by working the request for release 1.2's metal-only change through the statement of work, the sign-off tool's documentation and the flow before the ECO stages were written. Rows E6 and E7 came from the ECO runs themselves. Rows F1 to F5 were found by working the request for release 1.3's all-layer stepping through the statement of work, the sign-off tool's documentation and the project at dae08e0 before it was built.
 
 .. list-table::
    :header-rows: 1
@@ -192,6 +192,41 @@ Rows R1 to R5, L1 to L5 and B1 to B4 came from concrete cases worked step by ste
      - low
      - Release 1.3 gives arming and accumulation one rule: a frame start arms the front end only if the front end was enabled at the edge before it as well, the edge at which the accumulate permission and the next transform are sampled. The frame start on the edge that ends the pass is then treated as one during the pass (not armed, not tagged, not counted), and the next one arms and, with TRACK on, is accumulated. This rule was chosen over accumulating the edge frame because it keeps every frame-start decision on one registered state, as the staging of the next transform already does, and needs no new path from the sequencer to the front end. The clearing train with TRACK on, written from the interface reference first, failed on release 1.2's RTL (OVERRUN_COUNT 0x6e against 0x6f: the first tagged frame was not accumulated), which is the reason for the RTL change (pixel_frontend).
      - ``+test=registers`` (clearing_train with TRACK off, and with TRACK on at the end of blanking_sweep) on the RTL; on its synthesis and the final netlists by sign-off's gatesim once release 1.3 is signed off
+   * - V10
+     - CTRL.MEMTEST written during a clearing pass or a fit scan stopped neither. The scan unit ran every scan to its end and the sequencer waited for it, so the running pass displaced the host's memory-test accesses: written words read back 0, reads loaded 0, and a power-up self-test during the clearing pass after reset would report false march failures.
+     - high
+     - A MEMTEST write aborts the fit scan at the edge that sets it, which clears its issue, clear and pipeline valid bits, so the site banks serve memory-test accesses at once. The sequencer starts the next clearing pass without waiting for the old scan (fit_scan, register_file).
+     - ``+test=registers`` (memory test 20 to 80 cycles into a clearing pass, and after the frame end of an accumulated frame, with march words in macros 0 and 3)
+   * - V11
+     - CTRL.MEMTEST written while the solver ran left STATUS.SOLVING at 1 until the run would have ended. The register file only dropped the result.
+     - medium
+     - The solver takes the same abort, returns to idle without a done pulse and clears its pipeline valid bits (fit_solver).
+     - ``+test=reset_scan`` (memory test in the solver)
+   * - V12
+     - CTRL.MEMTEST written while a tile capture was armed or running left FFT_ARM and FFT_BUSY at 1, and the capture took the next frame after the memory test and ran an FFT that nobody had asked for. Only a memory-test access to the tile buffer dropped it.
+     - medium
+     - The capture takes the abort as well, and it clears the arm, the capture, the staging buffer and the buffer write (tile_capture).
+     - ``+test=fft_origins`` (memory test during a capture)
+   * - V13
+     - A frame start within about 20 cycles of the tile's last pixel, while the tile drained through the staging buffer, restarted the capture, so the next frame's tile replaced a complete one. With such frames back to back, FFT_DONE never came while the stream went on.
+     - high
+     - A frame start restarts a running capture only while its tile still lacks pixels. The capture marks the take of the tile's last word pair, and later groups of the frame are not taken (tile_capture).
+     - ``+test=peaks`` (close_frames: 64 x 40 frames with one idle cycle, the tile ending with the frame)
+   * - V14
+     - A frame that was accumulated late, and ended while the solver ran for the frame before it, restarted the one fit counter, so the earlier run reported a count from the later frame's end and the later run left FIT_CYCLES unchanged.
+     - low
+     - The scan keeps its own count, and each solver run takes over the count of its own scan when it starts (register_file).
+     - ``+test=late_commit`` (a 2 x 3 frame ending in the solver, both runs measured alone first)
+   * - V15
+     - SAT_COUNT kept the count of the last fit scan after a clearing pass, against the rule that a clearing pass leaves it at 0.
+     - low
+     - The end of a clearing pass clears SAT_COUNT (register_file).
+     - ``+test=saturate`` (SAT_COUNT after memory test and its clearing pass)
+   * - V16
+     - The solver read GAIN at its compose steps, about 210 cycles after it started, so a GAIN write during a run applied to that run, or mixed both gains in one result. OCC_THRESHOLD was taken when the scan started, seven edges after SCANNING rose, so a write in that window applied to the running scan.
+     - low
+     - The solver copies GAIN when a run starts, and the sequencer copies OCC_THRESHOLD when it leaves idle, at the edge where SCANNING rises (fit_solver, register_file).
+     - ``+test=host_commit`` (GAIN written in the solver), ``+test=drift`` (OCC_THRESHOLD written one and two cycles after the frame end)
    * - S1
      - A spare flop made dont_touch with its inputs tied fails either way. With a tied clock the chain stitch stops, because the flop has no clock. Added after stitching, it is a scan flop on no chain, and a plain flop breaks full scan. A tied D also makes a flop look like a synchronizer's first stage, which must not end a chain.
      - high

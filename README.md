@@ -92,6 +92,11 @@ test, and are listed here with it.
 | c82c252 (release 1.3; release 1.2 carried it as eco/rtl.patch, applied to a copy) | register file: late_cond_q also counts the solver's done cycle (`acc_allow & (solver_active \| solver_done)`) | the bench's registers run (fit_edges): a frame start at FIT_CYCLES + 1 cycles of blanking kept the old transform and was not counted late (review row V8) |
 | c82c252 (release 1.3; release 1.2 as eco/rtl.patch) | register file: the fit counter starts at 2 on a fit request, so that FIT_CYCLES counts to the edge that ends the done cycle | the same run: FIT_CYCLES read 1,282 against a staging edge at 1,283 (review row V8) |
 | c82c252 (release 1.3) | pixel front end: a frame start arms the front end only if the front end was also enabled at the edge before, where the accumulate permission is sampled | the bench's registers run, clearing train with TRACK on, written first from the interface reference (Collisions and ordering): on release 1.2's RTL the first tagged frame start after a clearing pass was not accumulated (OVERRUN_COUNT 0x6e, expected 0x6f) (review row V9) |
+| 2160e28 (release 1.3) | fit scan, solver and tile capture take the engine abort of a MEMTEST write; the sequencer no longer waits for an old scan | the bench's memory-test cases, written from the interface reference (Memory test access): march words written during a clearing pass read back 0, and SOLVING, FFT_ARM and FFT_BUSY stayed 1 (review rows V10 to V12) |
+| 68a8887 (release 1.3) | tile capture: a frame start restarts a running capture only while the tile lacks pixels | the bench's close_frames case: a frame start one idle cycle after the tile's last pixel replaced the complete tile, and back-to-back frames held off FFT_DONE (review row V13) |
+| 71f7110 (release 1.3) | register file: the scan keeps its own fit count, which the solver run takes over when it starts | the bench's late-frame case: FIT_CYCLES of the earlier run read 0x087 against 0x503 (review row V14) |
+| dedf9f5 (release 1.3) | register file: the end of a clearing pass clears SAT_COUNT | the bench's saturate case: SAT_COUNT read 1 after a clearing pass (review row V15) |
+| 2e53689, 3628dcf (release 1.3) | solver: GAIN is copied when a run starts; register file: OCC_THRESHOLD is copied when the sequencer leaves idle | the bench's cases for writes during a run: a GAIN write 100 cycles into the solver changed its result, and OCC_THRESHOLD written one cycle after the frame end made the fit singular (review row V16) |
 
 Synthesis also keeps each site bank's own write-request registers
 (flow/scripts/synth_keep.tcl), which flat synthesis had merged into bank 1's,
