@@ -13,8 +13,8 @@ HARNESS = os.path.join(HERE, "peak_search_miter.sv")
 
 # branch that holds the statement, the statement, and its mutated form
 EDITS = {
-    # the sign-off's control mutant 105: candidate flag set by a start or an abort
-    "105": ("end else if (start || abort) begin", "cand_valid <= 1'b0;", "cand_valid <= 1'b1;"),
+    # the sign-off's control mutant 109: candidate flag set by a start or an abort
+    "109": ("end else if (start || abort) begin", "cand_valid <= 1'b0;", "cand_valid <= 1'b1;"),
     # the same kind of edit in the start branch, seen at pk_rd_word
     "issue_count": ("end else if (start) begin", "issue_count <= '0;", "issue_count <= 10'd1;"),
 }
@@ -95,7 +95,7 @@ def run(work, job, mode, depth, timeout, defines=()):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", required=True)
-    parser.add_argument("--mutant", default="105", choices=sorted(EDITS))
+    parser.add_argument("--mutant", default="109", choices=sorted(EDITS))
     parser.add_argument("--selftest", action="store_true")
     parser.add_argument("--timeout", type=int, default=300)
     args = parser.parse_args()
