@@ -189,7 +189,7 @@ GRT_SETTINGS = $(LIBRARY_SETTINGS) $(CLOCK_SLEW_SETTINGS) DONT_USE_CELLS MIN_ROU
   SLEW_MARGIN_PCT CAP_MARGIN_PCT
 ROUTE_SETTINGS = $(LIBRARY_SETTINGS) DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS \
   DRT_END_ITERATION DRT_ANTENNA_ROUNDS GRT_ANTENNA_MARGIN
-ECO_SETTINGS = $(ROUTE_SETTINGS) $(CLOCK_SLEW_SETTINGS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ELECTRICAL_MARGIN_PCT ECO_BUFFER_CELL
+ECO_SETTINGS = $(ROUTE_SETTINGS) $(CLOCK_SLEW_SETTINGS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_DONT_USE ECO_ELECTRICAL_MARGIN_PCT ECO_BUFFER_CELL
 GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 
 # GDS from the final DEF; $(1) is the build folder
@@ -355,7 +355,7 @@ reset-sim: $(BUILD_DIR)/1_synth.v
 reset-sim-selftest: $(BUILD_DIR)/1_synth.v
 	$(RESET_SIM) --netlist $< --work $(SIM_DIR)/reset_selftest --selftest
 
-# mutant 105 proved equal at peak_search's ports, and the proof's self-test
+# control mutants 109 (peak_search) and 104 (fit_solver) proved equal at their ports, and the proofs' self-tests
 .PHONY: mutant-proofs mutant-proofs-selftest
 mutant-proofs:
 	$(PYTHON_EXE) tests/mutant_proofs/prove.py --work $(BUILD_DIR)/mutant_proofs

@@ -178,9 +178,14 @@ Rows R1 to R5, L1 to L5 and B1 to B4 came from concrete cases worked step by ste
      - Release 1.2 corrects the description, not the RTL. The core half serves a request only after it has seen the request line low. A read whose request was up before the core half saw the line low is never answered, and a reset of the minimum length ends it with ERROR. A read that directly follows a write raises its request only once the write's acknowledge has fallen, which can be after the pulse, and the core half then serves it as a new request from the register file as the reset left it (OKAY and GAIN's reset value). That is safe for the host: every access reaches the register file whole and at most once, never during the reset, and it sees the same values as after a reset of the minimum length. The interface reference (Resets at the ports) now gives both outcomes. In release 1.1 the test failed as a listed miss.
      - ``+test=resets`` (short_core_reset) in the patched testbench, which asserts both outcomes and fails if no read is served after the pulse
    * - V7
-     - Control mutant 105 (peak_search's candidate reset constant) survives every bench run.
+     - Control mutant 109 (peak_search's candidate reset constant) survives every bench run.
      - low
      - None needed. The mutated module gives the same outputs as the original under the harness's input assumptions.
+     - ``make mutant-proofs`` (k-induction, with a self-test on an observable mutant)
+   * - V17
+     - Control mutant 104 (the solver's accumulator valid bit kept for one cycle after an abort) survives every bench run.
+     - low
+     - None needed. The late write-back lands in a working register that every later run writes before it reads, or in the result, which is staged only after the run's compose steps have rewritten it. A miter of the original and the mutated solver proves every output equal, and the result equal whenever it is staged, with the multipliers cut as equal functions of equal operands.
      - ``make mutant-proofs`` (k-induction, with a self-test on an observable mutant)
    * - V8
      - With one scan lane and FIT_CYCLES of 1,282, a frame that starts 1,283 cycles after the frame-end group of an accumulated frame is tagged with the old transform, LATE_COUNT does not count it and STATUS.STAGED stays set, so the step applies one frame later than the plan gives. At 1,282 and 1,284 cycles the block follows the plan.

@@ -149,6 +149,8 @@ export DRT_ANTENNA_ROUNDS = 3
 # covers extraction after the ECO's own rerouting.
 export ECO_SETUP_MARGIN = 0.1
 export ECO_HOLD_MARGIN = 0.05
+# delay cells kept out of the ECO's hold repair (flow/scripts/eco.tcl)
+export ECO_HOLD_DONT_USE = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 export ECO_ELECTRICAL_MARGIN_PCT = 10
 export ECO_BUFFER_CELL = sg13g2_buf_4
 

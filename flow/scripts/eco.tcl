@@ -103,27 +103,37 @@ proc driving_pin {block pin_name} {
   return ""
 }
 
+# The next larger drive strength of the same cell, found by name: the strengths of one function
+# differ only in their suffix. sta::find_equiv_cells is not used, because it stops OpenROAD with a
+# segmentation fault on a cell whose equivalents the resizer never listed, as it did on revision B's
+# routed database in release 1.3's trial builds.
 proc size_up {inst} {
   if {[$inst isDoNotTouch]} {
     return 0
   }
-  set master [$inst getMaster]
-  set cell [lindex [get_lib_cells */[$master getName]] 0]
-  set area [get_property $cell area]
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.+)_[0-9]+$} $name -> family]} {
+    return 0
+  }
+  set area [get_property [lindex [get_lib_cells */$name] 0] area]
   set next ""
-  foreach candidate [sta::find_equiv_cells $cell] {
-    set name [get_name $candidate]
-    if {[lsearch -exact $::env(DONT_USE_CELLS) $name] >= 0 || [get_property $candidate area] <= $area} {
+  set next_area 0.0
+  foreach candidate [get_lib_cells -quiet */${family}_*] {
+    set candidate_name [get_name $candidate]
+    if {![regexp {^(.+)_[0-9]+$} $candidate_name -> candidate_family] || $candidate_family ne $family
+        || [lsearch -exact $::env(DONT_USE_CELLS) $candidate_name] >= 0} {
       continue
     }
-    if {$next eq "" || [get_property $candidate area] < [get_property $next area]} {
-      set next $candidate
+    set candidate_area [get_property $candidate area]
+    if {$candidate_area > $area && ($next eq "" || $candidate_area < $next_area)} {
+      set next $candidate_name
+      set next_area $candidate_area
     }
   }
   if {$next eq ""} {
     return 0
   }
-  $inst swapMaster [[ord::get_db] findMaster [get_name $next]]
+  $inst swapMaster [[ord::get_db] findMaster $next]
   return 1
 }
 
@@ -186,10 +196,16 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_p
 after_repair "electrical repair"
 
 # hold repair
-# New nets have no parasitics here, so the hold margin stays small. The first ECO, with electrical
-# repair ahead of the setup sizing, put a buf_1 on 146 fF in a clock-gate enable path, which went
-# from +0.176 ns to -0.678 ns in routed timing and to -1.2 ns at sign-off.
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+# New nets have no parasitics here, so the repair reads every new wire as empty. The first ECO, with
+# electrical repair ahead of the setup sizing, put a buf_1 on 146 fF in a clock-gate enable path,
+# which went from +0.176 ns to -0.678 ns in routed timing and to -1.2 ns at sign-off. The delay
+# cells are kept out, because their delay grows most with the wire that the repair cannot see: on
+# release 1.3's trial build a dlygate4sd3_1 on an early forward-select branch drove 66 fF over
+# 330 um, took 1.015 ns at slow and left a forwarding path at -0.002 ns. The repair also keeps the
+# setup margin on the paths through each buffer.
+set_dont_use $::env(ECO_HOLD_DONT_USE)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
+unset_dont_use $::env(ECO_HOLD_DONT_USE)
 detailed_placement
 after_repair "hold repair"
 

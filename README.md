@@ -223,11 +223,13 @@ Closed:
   once rerouted. Revision B now removes such chains inside the repair, which
   took it to -0.007 ns at global route, while revision A keeps its one chain,
   whose removal cost it 1.3 ns (runs/r16_spares.rst).
-- Control mutant 108 is caught by the fft_origins run, which ends with a
-  memory test on the last edge of an FFT. Mutant 105 is proved to change no
-  output of peak_search under its harness's input assumptions
-  (`make mutant-proofs`, with a self-test on an observable mutant). Sign-off
-  still lists it as a survivor, because sign-off reads no project proof.
+- The control mutant of the FFT's memory-test abort is caught by the
+  fft_origins run, which ends with a memory test on the last edge of an FFT.
+  Control mutants 109 (peak_search) and 104 (fit_solver, release 1.3's
+  solver abort) are proved to change no output under their harnesses'
+  assumptions (`make mutant-proofs`, with a self-test on an observable mutant
+  of each module). Sign-off still lists them as survivors, because sign-off
+  reads no project proof (review rows V7 and V17).
 - The blanking rule is settled once in the plan (blanking is not a source
   limit), the probe frame no longer assumes the last frame was fitted, a frame
   of a single group is tested, the short-blanking late-fit case keeps at least
@@ -318,7 +320,7 @@ $PYTHON_EXE, and the IHP SG13G2 PDK in $PDK_ROOT.
 | `make scan-sim-final scan-sim-final-revb` | scan shift through every chain of each finished netlist |
 | `make reset-sim reset-domains fit-time` | the four-state reset simulation, the reset-domain check of the RTL and the fit time against the plan (each with a `-selftest` target that must fail on a bad input) |
 | `make check-liberty check-liberty-revb` | each corner's Liberty model against the timer on the routed database |
-| `make mutant-proofs` | the proof that control mutant 105 changes no output of peak_search |
+| `make mutant-proofs` | the proofs that control mutants 109 and 104 change no output of peak_search and fit_solver |
 | `make clock-report` | clock insertion delay and skew of core_clk and hclk at slow and fast on both levels |
 | `make base-record base-record-revb` | each level's instance record (flow/base/), for a later metal-only change; `make base-check base-check-revb base-check-selftest` compare a rebuilt base with it (the plan, Levels of a metal-only change) |
 | `make image image-final` | the layout and floorplan pictures in runs/ |
