@@ -153,6 +153,9 @@ export ECO_HOLD_MARGIN = 0.05
 export ECO_HOLD_DONT_USE = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 export ECO_ELECTRICAL_MARGIN_PCT = 10
 export ECO_BUFFER_CELL = sg13g2_buf_4
+# a gate at its largest drive strength on a failing path gets a buffer beside it from this load on
+export ECO_WEAK_DRIVER_CAP = 0.03
+export ECO_WEAK_BUFFER_CELL = sg13g2_buf_8
 
 # revision b
 # Expected utilization of the cut outline, with the same cell area as revision A.

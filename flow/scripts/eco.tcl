@@ -107,13 +107,9 @@ proc driving_pin {block pin_name} {
 # differ only in their suffix. sta::find_equiv_cells is not used, because it stops OpenROAD with a
 # segmentation fault on a cell whose equivalents the resizer never listed, as it did on revision B's
 # routed database in release 1.3's trial builds.
-proc size_up {inst} {
-  if {[$inst isDoNotTouch]} {
-    return 0
-  }
-  set name [[$inst getMaster] getName]
-  if {![regexp {^(.+)_[0-9]+$} $name -> family]} {
-    return 0
+proc next_strength {name} {
+  if {![regexp {^(sg13g2_.+)_[0-9]+$} $name -> family]} {
+    return ""
   }
   set area [get_property [lindex [get_lib_cells */$name] 0] area]
   set next ""
@@ -130,6 +126,14 @@ proc size_up {inst} {
       set next_area $candidate_area
     }
   }
+  return $next
+}
+
+proc size_up {inst} {
+  if {[$inst isDoNotTouch]} {
+    return 0
+  }
+  set next [next_strength [[$inst getMaster] getName]]
   if {$next eq ""} {
     return 0
   }
@@ -194,6 +198,56 @@ if {$buffered > 0} {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_path 9_eco_electrical_after.rpt]
 after_repair "electrical repair"
+
+# weak drivers on failing paths
+# A gate with no larger drive strength left can't be sized, and on a long wire it can take a
+# nanosecond: on revision B of release 1.3's clean build an a221oi_1 on 53 fF and a nand4_1 on 78 fF
+# took 0.98 and 1.24 ns of the solver's operand path, which sizing left at -0.240 ns. Each such
+# driver of ECO_WEAK_DRIVER_CAP or more on a path below the setup margin gets a buffer beside it that
+# takes its loads, and setup is sized again. The new nets read as empty wires until extraction.
+proc weak_drivers {margin cap_limit} {
+  set report [report_path 9_eco_weak_drivers.rpt]
+  report_checks -corner slow -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin \
+    -fields {capacitance} -digits 4 > $report
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+[v^]\s+(\S+)\s+\((\S+)\)} $line -> cap delay time pin cell]
+        && $cap >= $cap_limit && [string match sg13g2_* $cell] && ![string match sg13g2_buf_* $cell]
+        && [next_strength $cell] eq ""} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set dbu [$block getDbUnitsPerMicron]
+set weak_buffered 0
+foreach pin_name [weak_drivers $::env(ECO_SETUP_MARGIN) $::env(ECO_WEAK_DRIVER_CAP)] {
+  set pin [get_pins $pin_name]
+  set net [get_nets -of_objects $pin]
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength [get_ports -quiet -of_objects $net]] || ![llength $loads]} {
+    continue
+  }
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+  insert_buffer -buffer_cell $::env(ECO_WEAK_BUFFER_CELL) -load_pins $loads \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_weak_buffer \
+    -net_name eco_weak_net
+  puts "weak driver: $pin_name buffered"
+  incr weak_buffered
+}
+puts "weak drivers: $weak_buffered buffered"
+if {$weak_buffered > 0} {
+  detailed_placement
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -skip_pin_swap
+}
+unset_case_analysis [get_ports {scan_en test_mode}]
+after_repair "weak drivers"
 
 # hold repair
 # New nets have no parasitics here, so the repair reads every new wire as empty. The first ECO, with
