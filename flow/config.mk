@@ -148,7 +148,10 @@ export DRT_ANTENNA_ROUNDS = 3
 # Timing here is read with sign-off's corner factors on the extracted parasitics, so the margin only
 # covers extraction after the ECO's own rerouting.
 export ECO_SETUP_MARGIN = 0.1
-export ECO_HOLD_MARGIN = 0.05
+# The hold margin also covers the rerouting of nets that the ECO's own hold buffers touch: on the
+# clean build's trial ECOs a register's direct net into an FFT memory's data pin, rerouted for a hold
+# buffer on its scan branch, lost up to 51 ps of hold (+0.050 to -0.001 ns on revision B).
+export ECO_HOLD_MARGIN = 0.1
 # delay cells kept out of the ECO's hold repair (flow/scripts/eco.tcl)
 export ECO_HOLD_DONT_USE = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 export ECO_ELECTRICAL_MARGIN_PCT = 10
