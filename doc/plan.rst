@@ -713,4 +713,4 @@ Setup uncertainty is 250 ps and hold uncertainty 50 ps. Timing is met at the slo
 
 Multicycle paths are not used. Any that remains within one clock has a proof or a testbench assertion beside it.
 
-Extracted capacitance is scaled by 1.12 at the slow corner and by 0.88 at the fast corner, and the flow's estimates at placement, clock tree and global route carry the same factors. The tree stage repairs setup to a 0.15 ns margin and hold to 0.03 ns. Global route reads about 0.6 ns pessimistic against the routed and extracted layout, so it repairs to 0.05 ns by sizing and then by buffering. The ECO on the routed database sizes to a 0.1 ns margin.
+Extracted capacitance is scaled by 1.12 at the slow corner and by 0.88 at the fast corner, and the flow's estimates at placement, clock tree and global route carry the same factors. The tree stage repairs setup to a 0.15 ns margin and hold to 0.03 ns. Global route reads about 0.6 ns pessimistic against the routed and extracted layout, so it repairs to 0.05 ns by sizing and then by buffering. The ECO on the routed database sizes to a 0.1 ns setup margin, buffers gates that are already at their largest drive strength where they drive 30 fF or more on a path below it, and repairs hold to 0.1 ns without delay cells, because every net that a hold buffer touches is rerouted and can lose about 50 ps of hold.
