@@ -36,23 +36,23 @@ carina_lrt_eco,tag_latency_spread,0
 carina_lrt_eco,timed_endpoints,44661
 carina_lrt_eco,wire_length_um,4.97609e+06
 carina_lrt_revb,bench_fft_cycles,10797
-carina_lrt_revb,bench_fit_cycles,1283
+carina_lrt_revb,bench_fit_cycles,1284
 carina_lrt_revb,bench_tag_latency_cycles,5
 carina_lrt_revb,bench_tagged_pixels_per_cycle,4
-carina_lrt_revb,cell_area_um2,1.51711e+06
+carina_lrt_revb,cell_area_um2,1.52579e+06
 carina_lrt_revb,core_area_um2,3.673e+06
 carina_lrt_revb,die_area_um2,3.76418e+06
 carina_lrt_revb,excepted_endpoints,1686
 carina_lrt_revb,exceptions,8
-carina_lrt_revb,hold_slack_ns,0.050152
+carina_lrt_revb,hold_slack_ns,0.060108
 carina_lrt_revb,max_delays_ns,48.333
 carina_lrt_revb,period_ns,8.333
-carina_lrt_revb,power_mw,71.32
-carina_lrt_revb,setup_slack_ns,0.098053
-carina_lrt_revb,synth_cells,148049
+carina_lrt_revb,power_mw,71.6063
+carina_lrt_revb,setup_slack_ns,0.059138
+carina_lrt_revb,synth_cells,149139
 carina_lrt_revb,tag_latency_spread,0
-carina_lrt_revb,timed_endpoints,44661
-carina_lrt_revb,wire_length_um,5.78226e+06
+carina_lrt_revb,timed_endpoints,44927
+carina_lrt_revb,wire_length_um,5.91112e+06
 carina_lrt_revb_eco,bench_fft_cycles,10797
 carina_lrt_revb_eco,bench_fit_cycles,1284
 carina_lrt_revb_eco,bench_tag_latency_cycles,5
