@@ -1,22 +1,22 @@
 name,figure,value
 carina_lrt,bench_fft_cycles,10797
-carina_lrt,bench_fit_cycles,1283
+carina_lrt,bench_fit_cycles,1284
 carina_lrt,bench_tag_latency_cycles,5
 carina_lrt,bench_tagged_pixels_per_cycle,4
-carina_lrt,cell_area_um2,1.51303e+06
+carina_lrt,cell_area_um2,1.53198e+06
 carina_lrt,core_area_um2,4.08351e+06
 carina_lrt,die_area_um2,4.17759e+06
 carina_lrt,excepted_endpoints,1686
 carina_lrt,exceptions,8
-carina_lrt,hold_slack_ns,0.053043
+carina_lrt,hold_slack_ns,0.048868
 carina_lrt,max_delays_ns,48.333
 carina_lrt,period_ns,8.333
-carina_lrt,power_mw,70.1114
-carina_lrt,setup_slack_ns,0.099353
-carina_lrt,synth_cells,148049
+carina_lrt,power_mw,70.2223
+carina_lrt,setup_slack_ns,0.088671
+carina_lrt,synth_cells,149139
 carina_lrt,tag_latency_spread,0
-carina_lrt,timed_endpoints,44661
-carina_lrt,wire_length_um,4.97406e+06
+carina_lrt,timed_endpoints,44927
+carina_lrt,wire_length_um,5.09895e+06
 carina_lrt_eco,bench_fft_cycles,10797
 carina_lrt_eco,bench_fit_cycles,1284
 carina_lrt_eco,bench_tag_latency_cycles,5
