@@ -455,19 +455,25 @@ What changed for the chip since release 1.0:
 Release 1.3
 -----------
 
-Release 1.3, the next stepping on every layer, is not given yet (runs/r18_all_layer.rst); a chip
-integrates release 1.2. What release 1.3 changes for the chip, once given:
+Release 1.3 is the next stepping on every layer, built in run 19 (runs/r19_release13.rst). What it
+changes for the chip:
 
 * Pins. None move. Revision A's pins are placed in the floorplan stage from a copy of release 1.2's
-  pin table (flow/pins/), and make signoff fails if a built pin table differs from it.
+  pin table (flow/pins/), and make signoff fails if a built pin table differs from it. The LEF
+  views came out unchanged.
 * Function. A frame start on the edge that ends a clearing pass, after reset or memory test, is no
   longer tagged: it is treated as one during the pass, and the next frame start arms the front end
-  and, with TRACK on, is accumulated (review row V9, interface reference, Collisions and ordering).
-  Every other register, port and behaviour is release 1.2's.
-* Models, insertion delays, chain lengths and power come from a new layout and must be taken from
-  release 1.3's views; none has been written, because no clean build of release 1.3 has finished.
-  The clock trees gain repeaters where a leaf lies far from its registers, so insertion delays of
-  those registers will differ from release 1.2's.
+  and, with TRACK on, is accumulated (review row V9). A MEMTEST write stops a running fit scan or
+  clearing pass, the solver and a tile capture at once, as the interface reference (Memory test
+  access) gives, so a power-up memory test may start during the clearing pass after reset. A
+  frame start right after a tile's last pixel no longer replaces a complete tile. FIT_CYCLES,
+  SAT_COUNT, GAIN and OCC_THRESHOLD behave as the interface reference gives (review rows V10 to
+  V16). Every other register, port and behaviour is release 1.2's.
+* Models, insertion delays, chain lengths and power come from the new layout and must be taken from
+  release 1.3's views in views/. The clock trees gain repeaters where a leaf or a memory lies far
+  from its driver, so insertion delays differ from release 1.2's. The insertion delays, port
+  offsets and chain lengths given in the sections below are still run 16's; `make clock-report`
+  has not been run on run 19's layouts.
 
 Hand-off views
 --------------

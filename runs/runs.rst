@@ -253,6 +253,24 @@ uncertainty. Area is placed standard-cell area without the macros.
      - 0
      - 0 (router)
      - 1,514,574 (routed, design area less macros)
+   * - :doc:`r19_release13`, carina_lrt
+     - clean build, stages to route extraction at 4a6cac5 and ECO on at c51f6b9; sign-off at 9e04f05, moved to e156098 during the run, a commit of figures and pictures only
+     - GDS, sign-off
+     - +0.089 (sign-off)
+     - 0
+     - +0.049
+     - 0
+     - 0 (router), 0 in the kit's main deck
+     - 1,531,976
+   * - :doc:`r19_release13`, carina_lrt_revb
+     - the same build; sign-off at 9e04f05
+     - GDS, sign-off
+     - +0.059 (sign-off)
+     - 0
+     - +0.060
+     - 0
+     - 0 (router), 0 in the kit's main deck
+     - 1,525,787
 
 Hold in runs 2, 3, 4 and 6 is reported before the clock tree and before any
 hold repair, so its negative figures are expected at that stage. The DRC count is the

@@ -13,7 +13,7 @@ project's own OpenROAD stages to GDS, in two revisions from one netlist.
 
 ![Revision A floorplan](runs/carina_lrt_floorplan.png)
 
-Revision A as routed in run 16: the four site-bank macros in rows along the
+Revision A as routed in run 19 (release 1.3): the four site-bank macros in rows along the
 north and south edges with their pins facing the middle band, the tile buffer
 at the north-east corner and the two FFT banks at the east end of the south
 row. Each unit's registers are coloured, the other cells are grey, and the
@@ -22,39 +22,39 @@ are runs/carina_lrt_final.png and runs/carina_lrt_revb_final.png.
 
 ## Status
 
-Release 1.3, the all-layer stepping, is not given yet, and release 1.2 stays
-the signed-off release (runs/r18_all_layer.rst).
+Release 1.3, the all-layer stepping, is signed off on both levels from run 19
+(runs/r19_release13.rst): SIGNOFF PASS on carina_lrt (30 checks) and
+carina_lrt_revb (31 checks). Its release runs (`signoff run --release`) were
+not finished when this was written, so release 1.3 is not given yet, and
+release 1.2 stays the signed-off release until they pass.
 
-- The sources of release 1.3 are done. Release 1.2's fixes are in rtl/ and tb/
-  (c82c252), and the front end now arms by the same sampled state as its
-  accumulate decision, so that a frame start on the edge that ends a clearing
-  pass is treated as one during the pass (review row V9, interface reference,
-  Collisions and ordering). The clearing train with TRACK on, written first,
-  failed on release 1.2's RTL and passes now. `signoff run --only
-  lock,design,bench,coverage,mutants` at c82c252 passed: 16 of 16 bench items,
-  99.47% lines and 99.09% branches, mutants 30 of 30 and 19 of 20 in control.
-- The flow's base respin is built: revision A's pins come from the pin input
-  (flow/pins/, release 1.2's data lines) in the floorplan stage and no later
-  step moves a pin; the clock-tree, global-route, ECO and extraction stages
-  time the typical corner and stop above sign-off's 150 ps of clock slew, the
-  tree and global route add clock repeaters where needed; every stage from
-  placement on checks the spares after each repair step; global route removes
-  rebuffer chains on a failing path on both revisions.
-- The clean `make signoff` at 8ebb941 (a fresh clone, an empty build folder,
-  00:21 to 02:01 on 25 December 2026) stopped at revision A's route extraction
-  on that stage's own check: 151.4 ps of clock slew at typical at both clock
-  pins of bank 1's lower memory, against 150 ps. Global route had read it
-  below its repair target of 135 ps. Revision B had reached global route at
-  -1.283 ns of setup at slow, on a path through a 45-cell rebuffer chain that
-  passed inside the repair. make exited 2, and neither level reached
-  sign-off. A diagnostic continuation of both revisions past that check is
-  recorded in runs/r18_all_layer.rst; it is not a sign-off.
-- Five earlier clean runs (39be7e8, 0a02810, 7e8dbe5, b8a0bd4, f0fa299) were stopped in
-  placement or at global route when the trial build showed a fault of the
-  new checks or repairs; runs/r18_all_layer.rst lists each and its change.
-- signoff/pending is empty: the rows of release 1.1's misses were removed with
-  the fixes, and no row has come back, because no sign-off of release 1.3 has
-  run.
+- Sources: release 1.2's fixes (c82c252) and seven further RTL fixes
+  (2160e28 to 3628dcf, review rows V10 to V16). A MEMTEST write now stops a
+  running fit scan or clearing pass, the solver and a tile capture at once. A
+  frame start right after a tile's last pixel no longer restarts a complete
+  capture. FIT_CYCLES is counted for each solver run from its own frame end,
+  SAT_COUNT reads 0 after a clearing pass, and GAIN and OCC_THRESHOLD are
+  copied when the solver run or the scan starts. Each fix has a bench case
+  that failed before it. `signoff run --only lock,design,bench,coverage,mutants`
+  at 4a6cac5 passed: 16 of 16 bench items, 99.58% of lines and 99.23% of
+  branches, mutants 30 of 30 and 18 of 20 in control, the two survivors
+  proved equal by `make mutant-proofs` (review rows V7 and V17).
+- Flow: global route repairs memory clock taps by distance as well as by slew,
+  measures between pins, repeats until nothing is left and aims at 120 ps;
+  buf_1 and buf_2 stay out of its buffering repair, which left no rebuffer
+  chain on either revision. The ECO stage sizes by drive-strength name (the
+  old call crashed OpenROAD on revision B), buffers weak drivers on failing
+  paths, and repairs hold to 0.1 ns without delay cells (runs/r19_release13.rst).
+- Run 19 (runs/r19_release13.rst): a clean build of both levels from an empty
+  build folder in a fresh clone (stages up to route extraction at 4a6cac5, the
+  ECO and later at c51f6b9, with the same inputs as 9e04f05). The views and
+  base records were committed from it (9e04f05), and `make signoff` there
+  rebuilt nothing. Revision B's recorded sign-off gave SIGNOFF PASS (31
+  checks): setup +0.059 ns, hold +0.060 ns, clock slew 97.9 ps. Revision A's
+  recorded run inside that make was stopped by the kernel for lack of memory
+  while two release runs ran beside it, so make exited 2 with every own check
+  passing; run again alone, it gave SIGNOFF PASS (30 checks): setup +0.089 ns, hold +0.049 ns, clock slew 99.3 ps.
+- signoff/pending is empty.
 
 Release 1.2 is a metal-only change of release 1.1's layouts on the levels
 carina_lrt_eco and carina_lrt_revb_eco, given at commit 81b2b82
@@ -63,7 +63,7 @@ on main after 1e2ce6b. It is rebuilt by `make signoff` at 81b2b82 in a fresh
 clone with an empty build folder: that make ran on 24 December 2026 (21:34 to
 00:36), matched both bases with their records, gave SIGNOFF PASS on both ECO
 levels (31 checks each) with every own check passing, and exited 0 (run 17,
-Rebuild at 81b2b82). The targets below are its figures.
+Rebuild at 81b2b82). The targets below give its figures in parentheses.
 
 Release 1.1 (run 16, spares) was not given. Release 1.0 is commit 74ac324,
 signed off on both levels from run 15 (runs/r15_clean_signoff.rst): a clean
@@ -73,12 +73,11 @@ rebuilds it; it has not been run at that commit itself. It has no spare cells.
 
 `make ci` runs the sources' sign-off and the placement side by side on seven
 threads each, then the placed-design checks and the early sign-off of both
-levels. A local `.ci/run` on a fresh clone of ba3e0a6 with an empty HOME
-passed in about 1,620 s with the ECO bench (19:51 to 20:18 on 24 December, with
-no other run on the machine), and in 1,279 s on 7370a21 before the ECO levels.
-Without the ECO bench, a local `.ci/run` on a fresh clone of 955c5fd with an
-empty HOME passed in 988 s (02:08 to 02:25 on 25 December 2026), while one
-diagnostic ECO stage of run 18 ran beside it at seven threads.
+levels. A local `.ci/run` on a fresh clone of d2e2030 with an empty HOME passed
+in 1,461 s (12:14 to 12:39 on 25 December 2026), at a lower priority beside
+the clean build's ECO stages; later commits change only the ECO stage, views,
+records and documents, which CI does not run. On an idle machine it took 988 s
+at 955c5fd.
 
 ## RTL freeze
 
@@ -105,44 +104,66 @@ That is a synthesis setting, not an RTL change.
 
 ## Targets
 
-Release 1.3 has no sign-off figures yet, so the table stays release 1.2's.
-Figures come from run 17, release 1.2's clean `make signoff` on the levels
-carina_lrt_eco and carina_lrt_revb_eco (runs/r17_metal_eco.rst), whose rebuild
-at 81b2b82 recorded the same figures, unless a row names another source. The
-make targets that the source column names are those of 81b2b82. Release 1.0's figures (run 15, 74ac324) are given in
-parentheses; runs/r15_clean_signoff.rst and runs/r16_spares.rst hold the rest.
+Figures come from run 19 (runs/r19_release13.rst), the clean build of release
+1.3: `signoff run --record` on carina_lrt_revb inside `make signoff` at
+9e04f05, and on carina_lrt run again alone at the same stage inputs after the
+first run was stopped by the kernel for lack of memory (9e04f05, moved to e156098 during the run, a commit of figures and pictures only), unless a
+row names another source. Release 1.2's figures (run 17, the ECO levels at
+81b2b82) are given in parentheses.
 
 | target | specification | revision A | revision B | source |
 |---|---|---|---|---|
-| core clock | 120 MHz at slow, 1.08 V, 125 C, 5% OCV, 250 ps setup uncertainty | +0.099 ns (+0.131) | +0.107 ns (+0.105) | sign-off slack |
-| hold | slow and fast, 50 ps uncertainty | +0.051 ns at fast (+0.036) | +0.050 ns at fast (+0.045) | sign-off slack |
-| clock slew | 150 ps at typical | 85.8 ps | 131.7 ps (249.1 in release 1.1) | sign-off clocks |
+| core clock | 120 MHz at slow, 1.08 V, 125 C, 5% OCV, 250 ps setup uncertainty | +0.089 ns (+0.099) | +0.059 ns (+0.107) | sign-off slack |
+| hold | slow and fast, 50 ps uncertainty | +0.049 ns at fast (+0.051) | +0.060 ns at fast (+0.050) | sign-off slack |
+| clock slew | 150 ps at typical | 99.3 ps (85.8) | 97.9 ps (131.7) | sign-off clocks |
 | fabric clock and scan shift | 50 MHz, asynchronous; shift at 25 MHz | met | met | sign-off slack, both modes |
-| port budgets | pixel in 3.3 ns, tag out 3.3 ns, AHB 10 ns | met; hclk port registers within 0.028 ns of their mean at slow (limit 0.6) | met; within 0.325 ns (0.115 in release 1.1) | sign-off sdc, slack and clocks |
-| modes | functional and scan shift, full scan, clock gating | 9 chains, every flop scanned, lengths unchanged since release 1.1 | same chains | `make scan-sim-final-eco scan-sim-final-eco-revb` |
+| port budgets | pixel in 3.3 ns, tag out 3.3 ns, AHB 10 ns | met; hclk port registers within 0.262 ns of their mean at slow (limit 0.6) | met; within 0.332 ns | sign-off sdc, slack and clocks |
+| modes | functional and scan shift, full scan, clock gating | 9 chains, every flop scanned | same chains | `make scan-sim-final scan-sim-final-revb` |
 | pixel to tag latency | fixed, at most 5 core cycles | 5 | 5 | bench |
 | tagged pixels per cycle | 4 | 4.0 | 4.0 | bench, workload run |
-| fit time, SCAN_LANES = 1 | about 1,400 cycles, at most 1,340 in the plan | 1,284 cycles (FIT_CYCLES read 1,282 in 1.0) | same netlist | `make fit-time-eco` |
+| fit time, SCAN_LANES = 1 | about 1,400 cycles, at most 1,340 in the plan | 1,284 cycles | same netlist | `make fit-time` |
 | FFT time per tile | about 11,000 cycles | 10,797 | same netlist | bench |
-| size | about 31,000 cells in the statement of work; the specification's planned size is 73,932 cells with one scan lane (the plan, Units), 62,000 locked | 73,943 logic cells, 148,063 with buffers and ties (the patched RTL's synthesis) | same netlist | sign-off size |
-| spare cells | about 1% of the logic cells, spread over the control logic | 48 groups, 784 logic cells; 8 used by release 1.2 | same list; 10 used | views/*_eco/carina_lrt_spares.txt, `make check-final-eco check-final-eco-revb` |
-| cells, places, fill and pins | kept by a metal-only change | 0 cells added, removed, resized or moved; 22 nets rerouted | 0; 30 nets rerouted | sign-off frozen and goals |
-| outline | about 2:1, 46% utilization; die 4.10 to 4.26 mm2 | 2,878.08 x 1,451.52 um, 4.178 mm2 | 2,878.08 x 1,307.88 um, 3.764 mm2 (3.66 to 3.85) | sign-off goals |
-| utilization (standard cells in the free core) | 46% (A), about 55% (B) | 46.7% (46.1%) | 53.6% (53.5%) | `make check-final-eco check-final-eco-revb` |
-| pins | west and east in the northern four fifths, AHB and irq north, scan south; B keeps A's positions | in their windows; 93 pins moved along their edges from 1.0 to 1.1, none since | north, west and east pins at A's distances, south pins on the new edge | sign-off frozen, `make check-final-eco-revb`, pin tables in views/ |
+| size | about 31,000 cells in the statement of work; the specification's planned size is 73,932 cells with one scan lane (the plan, Units), 62,000 locked | 74,657 logic cells, 149,139 with buffers and ties | same netlist | sign-off size |
+| spare cells | about 1% of the logic cells, spread over the control logic | 48 groups, 784 logic cells, none used | same list | views/*/carina_lrt_spares.txt, `make check-final check-final-revb` |
+| outline | about 2:1, 46% utilization; die 4.10 to 4.26 mm2 | 2,878.08 x 1,451.52 um, 4.178 mm2 | 2,878.08 x 1,307.88 um, 3.764 mm2 (3.66 to 3.85) | sign-off figures |
+| utilization (standard cells in the free core) | 46% (A), about 55% (B) | 47.3% (46.7%) | 53.9% (53.6%) | `make check-final check-final-revb` |
+| pins | west and east in the northern four fifths, AHB and irq north, scan south; B keeps A's positions | release 1.2's positions in all 291 pins | north, west and east pins at A's distances, south pins on the new edge | `make check-pin-input check-pin-input-revb check-final-revb`, pin tables in views/ |
 | layers | signals Metal1 to Metal5; grid on Metal5 and TopMetal1; TopMetal2 free | signals Metal2 to Metal5; grid Metal1, Metal4, Metal5, TopMetal1 | same | sign-off routing, check-final (Metal4 straps are a departure, see Open) |
-| static IR drop | 3% per rail | 0.070% (0.120%) | 0.081% (0.074%) | sign-off ir |
-| power on the workload | reported | 70.11 mW at typical (70.29) | 71.33 mW at typical (70.29) | sign-off power |
-| standard-cell area | reported | 1,513,030 um2 (1,493,170) | 1,517,110 um2 (1,513,900) | sign-off figures |
+| static IR drop | 3% per rail | 0.064% (0.070%) | 0.087% (0.081%) | sign-off ir |
+| power on the workload | reported | 70.22 mW at typical (70.11) | 71.61 mW at typical (71.33) | sign-off power |
+| standard-cell area | reported | 1,531,976 um2 (1,513,030) | 1,525,787 um2 (1,517,110) | sign-off figures |
 | electrical | Liberty's slew, capacitance and fanout | met | met | sign-off electrical |
 | DRC and LVS | kit's deck, no waiver | clean | clean | sign-off drc, lvs (extra rules not run) |
-| bench | every run passes | 16 of 16 runs, on the patched RTL, its synthesis and both ECO netlists | same bench | sign-off bench and gatesim |
-| line and branch coverage | 90% | 99.47% and 99.09% (99.5% and 99.1%) | same bench | sign-off coverage |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 19 of 20 (the same) | same | sign-off mutants; 105 proved |
+| bench | every run passes | 16 of 16 runs, on the RTL, its synthesis and both final netlists | same bench | sign-off bench and gatesim |
+| line and branch coverage | 90% | 99.58% and 99.23% (99.47% and 99.09%) | same bench | sign-off coverage |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 18 of 20 (30 and 19); survivors 104 and 109 proved | same | sign-off mutants, `make mutant-proofs` |
 
 ## What is closed and what is open
 
 Closed:
+- Seven RTL faults found at the ports (review rows V10 to V16): MEMTEST now
+  stops a fit scan or clearing pass, the solver and a tile capture at once; a
+  frame start after a tile's last pixel no longer restarts a complete capture;
+  FIT_CYCLES, SAT_COUNT, GAIN and OCC_THRESHOLD follow the interface
+  reference. Each has a bench case that failed before its fix, and the
+  RTL-freeze table lists each change with its reason. register_file.sv no
+  longer says that a scan abandoned by memory test runs to its end.
+- Control mutants 109 and 104 are proved equal at their modules' ports
+  (`make mutant-proofs`, review rows V7 and V17).
+- The interface reference and the specification now give a third outcome of
+  a short core reset, the north and south pin window from the macro table
+  (0 to 535.20 um), the core half's release one core_clk period after the
+  reset rises, ARMED between frames, slower clocks and the reset minimum,
+  replaced staged results, TRACK 0 counts, FFT_ARM near a frame start, line
+  spacing across frames and frame order (8d6c817).
+- Run 18's misses are mended at their causes (runs/r19_release13.rst): global
+  route repairs memory clock taps by distance between pins and repeats its
+  clock repair; its buffering repair runs without buf_1 and buf_2, which left
+  no rebuffer chain; the ECO stage no longer calls sta::find_equiv_cells,
+  which crashed OpenROAD on revision B, buffers weak drivers on failing
+  paths, and repairs hold to 0.1 ns without delay cells.
+- Release 1.3's views and base records (flow/base/) are committed from its
+  clean build (9e04f05).
 - Release 1.2 is rebuilt by `make signoff` at 81b2b82 from an empty build
   folder, which exited 0 (review row F5, run 17's section Rebuild at 81b2b82).
 - Release 1.2's fixes are in rtl/ and tb/ (c82c252), with the RTL-freeze rows
@@ -155,6 +176,8 @@ Closed:
   their make rules are kept in flow/metal_eco.mk, not included, with the
   metal-only scripts, and the plan (Levels of a metal-only change) says how a
   change is set up on a released base and what a base record covers (row F2).
+  They are outside the build and CI, and they run at 81b2b82, where
+  `make signoff` rebuilds release 1.2 with them.
 - The base respin in the flow (review rows F1 to F3): the pin input and its
   check with a self-test (`make check-pin-input check-pin-input-revb
   check-pin-input-selftest`, seen failing on a pin moved by one track and on
@@ -252,22 +275,29 @@ Closed:
 - .gitignore covers build/, as a link or a folder.
 
 Open:
-- Release 1.3 is not signed off. Its clean `make signoff` at 8ebb941 stopped at
-  revision A's route extraction: 151.4 ps of clock slew at typical at both
-  clock pins of u_bank1.u_ram_lo.u_macro (limit 150 ps), whose clock comes from
-  a tap 673 um away that global route read below its 135 ps target. Revision
-  B reached global route at -1.283 ns of setup at slow, on the front end's
-  line_v path through a 45-cell rebuffer chain that passed inside the repair;
-  routed it read -0.856 ns, and the ECO's sizing took it to -0.276 ns before
-  OpenROAD stopped with a segmentation fault in the ECO stage (diagnostic run,
-  runs/r18_all_layer.rst). No rebuffer-chain rule tried leaves revision B
-  clean at global route; keeping buf_1 and buf_2 out of the buffering repair
-  gave -0.296 ns there, and its hold repair then put a 0.98 ns delay cell on an
-  early forward-select register's net. Release 1.2 stays the signed-off
-  release.
-- Release 1.3's views, pin tables and base records (flow/base/) are not
-  written, because no clean build of it has finished; views/ still holds
-  release 1.1's, and `make base-check-selftest` needs flow/base/.
+- Release 1.3's `signoff run --release` on both levels: revision B's run at
+  9e04f05 failed only its record check, because runs/signoff.csv still held
+  release 1.2's figures (wire length 5.911e6 um against 5.782e6); the runs at
+  the commits of the recorded figures (e156098 for B, fa2c569 for A) were not
+  finished when this was written.
+- The clean build's stages up to route extraction ran at 4a6cac5 and its ECO
+  stage and later at c51f6b9, because the ECO was mended three times while
+  the routes ran (runs/r19_release13.rst). `make signoff` at 9e04f05 rebuilt
+  nothing, so the stage inputs are the same at every one of these commits,
+  but no single make ran the whole build at one commit.
+- The bench builds only SCAN_LANES = 1. The seven RTL fixes were run with two
+  scan lanes only in scratch simulations of the failing inputs, which are not
+  part of the bench.
+- Hold margins are thin at sign-off: revision A's ECO hold repair stopped at
+  +0.056 ns by its own estimate (RSZ-0064) against its 0.1 ns target, and
+  the rerouting of nets that its hold buffers touch costs up to about 50 ps.
+- Revision B's setup relies on the ECO's weak-driver buffers on the solver's
+  operand path (15 buf_8); global route's repair leaves that path at
+  -0.599 ns, and gates at their largest drive strength on long wires are
+  not repaired before the ECO.
+- Global route's hold repair still costs setup on the early forward-select
+  paths (revision A: -0.250 ns before it, -0.376 ns after, through a
+  dlygate4sd3_1 on bank 0's select branch); routing and the ECO recover it.
 - At the tree stage the clock slew repair estimates wires at Metal4's values,
   which underrated the far hclk leaves and memory taps, and it repairs any
   register more than 500 um from its driver, which also delays three to five
