@@ -261,6 +261,12 @@ runs/signoff.csv, so the release runs follow the commit of the recorded figures.
 Release 1.2's figures are those of run 17. Sign-off's clock slew is the worst clock pin at typical;
 both levels stay well inside 150 ps, against 131.7 ps on revision B in release 1.2.
 
+Release
+-------
+
+``signoff run --release`` gave SIGNOFF PASS on carina_lrt_revb at e156098 (32 checks) and on
+carina_lrt at fa2c569 (31 checks). Release 1.3 is given at fa2c569.
+
 What failed or went unchecked
 -----------------------------
 
@@ -285,5 +291,4 @@ What failed or went unchecked
   before their final extraction once the clean build had taken over.
 - ``make clock-report`` was not run on run 19's layouts, so the integration notes' insertion delays
   and port offsets are still run 16's.
-- The release runs at the commits of the recorded figures (e156098 for revision B, fa2c569 for
-  revision A) were not finished when this record was written.
+- The release runs ran at two commits, each after the commit of its level's recorded figures.

@@ -254,8 +254,8 @@ uncertainty. Area is placed standard-cell area without the macros.
      - 0 (router)
      - 1,514,574 (routed, design area less macros)
    * - :doc:`r19_release13`, carina_lrt
-     - clean build, stages to route extraction at 4a6cac5 and ECO on at c51f6b9; sign-off at 9e04f05, moved to e156098 during the run, a commit of figures and pictures only
-     - GDS, sign-off
+     - clean build, stages to route extraction at 4a6cac5 and ECO on at c51f6b9; sign-off at 9e04f05, moved to e156098 during the run, a commit of figures and pictures only; release at fa2c569
+     - GDS, sign-off, release
      - +0.089 (sign-off)
      - 0
      - +0.049
@@ -263,8 +263,8 @@ uncertainty. Area is placed standard-cell area without the macros.
      - 0 (router), 0 in the kit's main deck
      - 1,531,976
    * - :doc:`r19_release13`, carina_lrt_revb
-     - the same build; sign-off at 9e04f05
-     - GDS, sign-off
+     - the same build; sign-off at 9e04f05, release at e156098
+     - GDS, sign-off, release
      - +0.059 (sign-off)
      - 0
      - +0.060

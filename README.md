@@ -24,9 +24,10 @@ are runs/carina_lrt_final.png and runs/carina_lrt_revb_final.png.
 
 Release 1.3, the all-layer stepping, is signed off on both levels from run 19
 (runs/r19_release13.rst): SIGNOFF PASS on carina_lrt (30 checks) and
-carina_lrt_revb (31 checks). Its release runs (`signoff run --release`) were
-not finished when this was written, so release 1.3 is not given yet, and
-release 1.2 stays the signed-off release until they pass.
+carina_lrt_revb (31 checks), and `signoff run --release` gave SIGNOFF PASS on
+carina_lrt at fa2c569 (31 checks) and on carina_lrt_revb at e156098 (32
+checks). These commits have the same stage inputs as the build. Release 1.3
+is given at fa2c569 and replaces release 1.2.
 
 - Sources: release 1.2's fixes (c82c252) and seven further RTL fixes
   (2160e28 to 3628dcf, review rows V10 to V16). A MEMTEST write now stops a
@@ -275,11 +276,12 @@ Closed:
 - .gitignore covers build/, as a link or a folder.
 
 Open:
-- Release 1.3's `signoff run --release` on both levels: revision B's run at
-  9e04f05 failed only its record check, because runs/signoff.csv still held
-  release 1.2's figures (wire length 5.911e6 um against 5.782e6); the runs at
-  the commits of the recorded figures (e156098 for B, fa2c569 for A) were not
-  finished when this was written.
+- The two release runs ran at two commits, e156098 (revision B) and fa2c569
+  (revision A), because each followed the commit of its level's recorded
+  figures; the commits differ only in runs/signoff.csv and documents.
+  Revision B's first release run, at 9e04f05, failed only its record check,
+  because runs/signoff.csv still held release 1.2's figures (wire length
+  5.911e6 um against 5.782e6).
 - The clean build's stages up to route extraction ran at 4a6cac5 and its ECO
   stage and later at c51f6b9, because the ECO was mended three times while
   the routes ran (runs/r19_release13.rst). `make signoff` at 9e04f05 rebuilt
